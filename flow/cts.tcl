@@ -73,22 +73,33 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk0]
     dict set sram_clocks $inst [[$iterm getNet] getName]
-    $iterm disconnect
+    foreach pin {clk0 clk1} {
+        [$inst findITerm $pin] disconnect
+    }
 }
 
 # The divided clock starts behind three cells in series, which are sized up
-# and moved beside the core_clk pin, where the divider register can take the
-# clock ahead of the tree. From there the mux drives the axi_clk tree.
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [[$block getCoreArea] yMin]
+# where the placer put them, beside the axi_clk registers. The divider
+# register then takes core_clk from a tap buffer on the port net (below), so
+# that it is clocked ahead of the tree and the axi_clk tree stays local.
 foreach {name master} $divider_cells {
     set inst [$block findInst $name]
     $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation $port_x [expr {$port_y + round($divider_offset * $dbu)}]
-    set port_x [expr {$port_x + [[$inst getMaster] getWidth]}]
 }
 
+# Clock gates at the largest drive, so that a gate's delay hardly depends on
+# its load and gated branches balance against free ones
+set gates_sized 0
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $gate_cell} {
+        $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+        incr gates_sized
+    }
+}
+puts "cts: $gates_sized clock gates sized to $gate_cell"
+
+# The tree builder balances the gates' own trees against the free registers
+# (insertion delay of the gates counted, levels balanced)
 clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
@@ -96,7 +107,7 @@ clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -no_insertion_delay \
+    -balance_levels \
     -repair_clock_nets \
     -apply_ndr none
 
@@ -131,11 +142,12 @@ foreach {inst source} $sram_clocks {
         error "no leaf of the $source tree for [$inst getName]"
     }
     $pin connect [$best getNet]
+    [$inst findITerm clk1] connect [$best getNet]
     puts "cts: [$inst getName]/clk0 on [[$best getNet] getName], [format %.0f [expr {$best_distance / double($dbu)}]] um away"
 }
 
 # ----------------------------------------------------------------------------
-# Gated and divided branches
+# Divided branch
 # ----------------------------------------------------------------------------
 
 # The port delays count from the mean clock arrival, which only exists once
@@ -144,88 +156,13 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-proc arrival_of {pin_name} {
-    return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Register and latch clock pins below a net, through the tree's buffers
-proc sinks_below {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL"} { lappend sinks {*}[sinks_below $out] }
-        } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
-            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $sinks
-}
-
-# Tree nets of one clock source with the arrival at their driver
-proc tree_nets {source} {
-    set nets {}
-    set root [[ord::get_db_block] findNet $source]
-    if {$root ne "NULL"} {
-        set load ""
-        foreach iterm [$root getITerms] {
-            if {![$iterm isOutputSignal]} { set load $iterm }
-        }
-        lappend nets [list $root [arrival_of "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        set name [$net getName]
-        if {![string match "clknet_*_$source" $name] && ![string match "clknet_*_${source}_regs" $name]} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend nets [list $net [arrival_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-            }
-        }
-    }
-    return $nets
-}
-
-# Picks for a gating cell's clock pin the tree net, within reach, whose
-# arrival plus one tap buffer brings the mean arrival of its sinks nearest
-# the target. A far net would need a long stub, and a tap there slows the
-# whole tree.
-proc choose_tap {inst pin sinks target nets {direct ""}} {
-    global tap_delay tap_reach dbu
-    set iterm [$inst findITerm $pin]
-    set now [arrival_of "[$inst getName]/$pin"]
-    set late [expr {[mean [lmap sink $sinks {arrival_of $sink}]] - $target}]
-    set wanted [expr {$now - $late - $tap_delay}]
-    lassign [$iterm getAvgXY] found x y
-    set best [list [$iterm getNet] $now]
-    foreach item $nets {
-        if {abs([lindex $item 1] - $wanted) >= abs([lindex $best 1] - $wanted)} continue
-        if {[lindex $item 0] eq $direct} {
-            set best $item
-            continue
-        }
-        foreach other [[lindex $item 0] getITerms] {
-            lassign [$other getAvgXY] found x1 y1
-            if {abs($x1 - $x) + abs($y1 - $y) <= $tap_reach * $dbu} {
-                set best $item
-                break
-            }
-        }
-    }
-    puts [format "cts: %s/%s late %.3f ns at %.3f, tap on %s at %.3f" [$inst getName] $pin $late $now \
-              [[lindex $best 0] getName] [lindex $best 1]]
-    return [lindex $best 0]
-}
-
-# One tap buffer for every tree net and stretch of the strip that takes
-# gating cells, placed at the net's pin nearest to their centre. The stubs to the gates hang on the
-# buffer, so the trunk sees one more input and no extra wire.
+# One tap buffer for every tree net that takes clock pins, placed at the
+# net's pin nearest to their centre, or the pins straight onto the direct
+# net. The stubs hang on the buffer, so the tree sees one more input.
 set tap_count 0
 proc add_taps {taps {direct ""}} {
     global tap_buffer tap_count
@@ -276,48 +213,139 @@ proc add_taps {taps {direct ""}} {
     global_connect
 }
 
-proc direct_mean {clock} {
+# The divider register hangs on a tap buffer at the root of the core_clk
+# tree, so that axi_clk starts ahead of the core_clk registers by about the
+# depth of its own tree
+set divider [$block findInst [lindex $divider_cells 0]]
+set port_net [[$block findBTerm core_clk] getNet]
+add_taps [dict create [list $port_net 0] [list [$divider findITerm CLK]]]
+estimate_parasitics -placement
+
+# The axi_clk gates go straight onto the clock mux output, where they arrive
+# with the root of the free axi_clk registers' tree
+set axi_net [$block findNet axi_clk]
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![string match "clknet_*_axi_clk*" [$clock_net getName]]} continue
+    dict lappend taps [list $axi_net 0] [$inst findITerm CLK]
+}
+add_taps $taps $axi_net
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a gate's registers up to 0.4 ns from the free ones,
+# and a gate's own registers within a few ps of each other. An early gate
+# gets clock buffers in front of its clock pin until its registers arrive
+# no earlier than the window below the free registers' mean. Late gates stay
+# where they are, because moving a pin up the tree loads a trunk net and
+# delays every register below it.
+proc gate_sinks_mean {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return "" }
     set values {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [string match "clknet_*_$clock*" [get_full_name $net]]} {
-            lappend values [get_property $pin arrival_max_rise]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets next]
+        foreach iterm [$next getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match sky130_fd_sc_hd__clkbuf_* [[$load getMaster] getName]]} {
+                set out [[$load findITerm X] getNet]
+                if {$out ne "NULL"} { lappend nets $out }
+            } elseif {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+                lappend values [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+            }
         }
     }
+    if {![llength $values]} { return "" }
     return [mean $values]
 }
 
-# The divider register is moved up the core_clk tree until the axi_clk
-# registers arrive with the core_clk registers
-set core_target [direct_mean core_clk]
-set divider [$block findInst [lindex $divider_cells 0]]
-set port_net [[$block findBTerm core_clk] getNet]
-set net [choose_tap $divider CLK [sinks_below [$block findNet axi_clk]] $core_target [tree_nets core_clk] $port_net]
-add_taps [dict create [list $net 0] [list [$divider findITerm CLK]]] $port_net
-estimate_parasitics -placement
-
-# Every clock gate likewise, so that its registers arrive with the direct
-# ones of its own clock. The axi_clk gates go straight onto the clock mux
-# output, as a tap buffer there would leave them later than the root.
-foreach clock {axi_clk core_clk} {
-    set target [direct_mean $clock]
-    set nets [tree_nets $clock]
-    set direct [expr {$clock eq "axi_clk" ? [$block findNet axi_clk] : ""}]
-    set taps {}
-    foreach inst [$block getInsts] {
-        if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
-        set clock_net [[$inst findITerm CLK] getNet]
-        if {![string match "clknet_*_$clock*" [$clock_net getName]]} continue
-        set net [choose_tap $inst CLK [sinks_below [[$inst findITerm GCLK] getNet]] $target $nets $direct]
-        if {$net eq [[$inst findITerm CLK] getNet]} continue
-        lassign [$inst getLocation] x y
-        dict lappend taps [list $net [expr {$x / ($tap_reach * $dbu)}]] [$inst findITerm CLK]
-    }
-    add_taps $taps $direct
-    estimate_parasitics -placement
+# A clock buffer between a clock pin and its net
+set trim_count 0
+proc trim_pin {clock_pin} {
+    global trim_buffer trim_count
+    set block [ord::get_db_block]
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trim_buffer] "clock_trim_$trim_count"]
+    lassign [[$clock_pin getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set stub [odb::dbNet_create $block "clock_trim_net_$trim_count"]
+    $stub setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    $clock_pin disconnect
+    $clock_pin connect $stub
+    incr trim_count
 }
-estimate_parasitics -placement
-puts [format "cts: mean direct arrival core_clk %.3f ns, axi_clk %.3f ns" [direct_mean core_clk] [direct_mean axi_clk]]
+
+foreach clock {core_clk axi_clk} {
+    set free_values {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match "clknet_*${clock}_regs" [get_full_name [get_nets -of_objects $pin]]]} {
+            lappend free_values [get_property $pin arrival_max_rise]
+        }
+    }
+    dict set free_means $clock [mean $free_values]
+    dict set free_lows $clock [lindex [lsort -real $free_values] [expr {[llength $free_values] / 50}]]
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} continue
+    set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ni {core_clk axi_clk}} continue
+    lappend gates $inst [get_full_name [lindex $clocks 0]]
+}
+
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+    set changed 0
+    foreach {inst clock} $gates {
+        set free_mean [dict get $free_means $clock]
+        set arrival [gate_sinks_mean $inst]
+        if {$arrival eq ""} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$arrival < $free_mean - $trim_window} {
+            trim_pin $clock_pin
+            incr changed
+        }
+    }
+    add_global_connection -net $power_net  -pin_pattern {^(VPWR|VPB)$} -power
+    add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB)$} -ground
+    global_connect
+    estimate_parasitics -placement
+    puts "cts: trim round $round, $changed gates moved"
+    if {!$changed} break
+}
+
+# Registers and lockup latches that the tree hangs near its root arrive ahead
+# of nearly every free register of their clock, and get a buffer each. The
+# divider, the gates and the SRAMs are left out.
+set divider_pin "[lindex $divider_cells 0]/CLK"
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+    set early {}
+    foreach clock {core_clk axi_clk} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_full_name $pin] eq $divider_pin} continue
+            set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+            if {[string match sky130_fd_sc_hd__sdlclkp_* [get_name $cell]] || [string match sky130_sram_* [get_name $cell]]} continue
+            if {[get_property $pin arrival_max_rise] < [dict get $free_lows $clock]} { lappend early $pin }
+        }
+    }
+    foreach pin $early {
+        trim_pin [sta::sta_to_db_pin $pin]
+    }
+    global_connect
+    estimate_parasitics -placement
+    puts "cts: early round $round, [llength $early] sinks buffered"
+    if {![llength $early]} break
+}
+puts "cts: $trim_count trim buffers"
 
 # ----------------------------------------------------------------------------
 # Trunk rule

@@ -30,12 +30,15 @@ set divider_cells {
     u_clock_div2/u_div_buf     sky130_fd_sc_hd__clkbuf_8
     u_clock_div2/u_mux/u_mux   sky130_fd_sc_hd__mux2_8
 }
-set divider_offset   6.0
 
-# Gates and the divider hang on a tree net one tap buffer above their place
+# The divider register hangs on a tap buffer at the root
 set tap_buffer       sky130_fd_sc_hd__clkbuf_16
-set tap_delay        0.6
-set tap_reach        250.0
+# Every clock gate at this drive
+set gate_cell        sky130_fd_sc_hd__sdlclkp_4
+# Gate trimming: window around the free registers' mean, in ns
+set trim_buffer      sky130_fd_sc_hd__clkbuf_2
+set trim_window      0.12
+set trim_rounds      6
 
 set trunk_ndr_width   2
 set trunk_ndr_spacing 2

@@ -73,6 +73,25 @@ proc load {} {
 # Sinks and latencies
 # ----------------------------------------------------------------------------
 
+# Clock pins of the registers that generate a clock: each one's Q drives the
+# pin that a generated clock is defined on, through combinational cells. Such a
+# register's latency is the start of the generated clock's tree and counts
+# into that clock's insertion; it is reported apart from its master's skew.
+proc generator_pins {} {
+    set pins {}
+    foreach clock [all_clocks] {
+        if {![$clock is_generated]} continue
+        foreach source [$clock sources] {
+            foreach start [all_fanin -to $source -startpoints_only -flat] {
+                set cell [get_cells -quiet -of_objects $start]
+                if {$cell eq "" || ![get_property $cell is_sequential]} continue
+                foreach pin [get_pins -of_objects $cell -filter "is_clock"] { lappend pins [get_full_name $pin] }
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 # Register clock pins, and every macro input that a clock reaches
 proc sink_pins {} {
     set pins [all_registers -clock_pins]
@@ -136,10 +155,17 @@ if {[catch {
     }
 
     sta::worst_slack_cmd max
+    set generators [generator_pins]
     set latencies {}
     set unbuffered {}
+    set generated {}
     foreach pin [sink_pins] {
+        set name [get_full_name $pin]
         dict for {clock by_corner} [pin_latencies $pin] {
+            if {$name in $generators} {
+                dict for {corner latency} $by_corner { lappend generated [list $name $clock $corner [expr {$latency * 1e9}]] }
+                continue
+            }
             dict for {corner latency} $by_corner { dict lappend latencies $clock,$corner [expr {$latency * 1e9}] }
             if {![on_tree $pin]} { dict incr unbuffered $clock }
         }
@@ -173,6 +199,11 @@ if {[catch {
 
 puts [format "%-5s %-9s %-5s %6s %9s %9s %9s %5s %5s" verdict clock corner sinks mean_ns max_ns skew_ns max<= skew<=]
 foreach row $rows { puts [string trimright $row] }
+foreach item $generated {
+    lassign $item name clock corner latency
+    puts [format "INFO  clock generator %s on %s at %s: %.3f ns, counted in the generated clock's insertion, not in %s skew" \
+              $name $clock $corner $latency $clock]
+}
 if {![llength $rows]} { fail "no clock reported" }
 puts [expr {$failures ? "FAIL" : "PASS"}]
 exit [expr {$failures ? 1 : 0}]

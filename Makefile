@@ -13,6 +13,9 @@ export QT_QPA_PLATFORM ?= offscreen
 THREADS  ?= 8
 BUILD    := build/flow
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# Detailed routing runs alone on the machine, with its own pinned count
+ROUTE_THREADS ?= 12
+OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # ----------------------------------------------------------------------------
@@ -96,14 +99,14 @@ cts: scan
 	$(call run_stage,cts,$(CTS_INPUTS),,$(BUILD)/cts.odb,{ $(OPENROAD) flow/cts.tcl && MODE=shift $(OPENROAD) flow/cts.tcl; })
 
 route: cts
-	$(call run_stage,route,$(ROUTE_INPUTS),,$(BUILD)/route.odb,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,route,$(ROUTE_INPUTS),,$(BUILD)/route.odb,$(OPENROAD_ROUTE) flow/route.tcl)
 
 finish: route
 	$(call run_stage,finish,$(FINISH_INPUTS),,$(BUILD)/final.gds,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })
 
 # The ECO writes its database and GDS even when it has nothing to repair
 eco: finish
-	$(call run_stage,eco,$(ECO_INPUTS),,$(BUILD)/eco.gds,{ $(OPENROAD) flow/eco.tcl && $(call stream,eco); })
+	$(call run_stage,eco,$(ECO_INPUTS),,$(BUILD)/eco.gds,{ $(OPENROAD_ROUTE) flow/eco.tcl && $(call stream,eco); })
 
 layout: eco
 
@@ -156,7 +159,7 @@ test-python:
 test-reset:
 	bash scripts/reset_xcheck.sh
 
-test-function:
+test-function: views
 	signoff run signoff/gimbalring.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 test-early: ci-flow

@@ -92,10 +92,6 @@ set_output_delay {*}$outside -min 0.0  $other_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-set_input_delay 0.0 -clock scan_clk $reset_ports
-
-# The reset ports drive the registers directly in this mode and are held
-# during shift, so the path from the pin is bounded as in functional mode and
-# has no hold check
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# The reset ports bypass their synchronizers in test mode, and the tester
+# holds them inactive while the chains shift, so they are constant here
+set_case_analysis 1 $reset_ports

@@ -3,8 +3,12 @@
 # Sign-off configuration of the gimbalring block
 # ============================================================================
 
-include = "signoff/gimbalring.limits.toml"
-design  = "design.json"
+include  = "signoff/gimbalring.limits.toml"
+design   = "design.json"
+
+# About 96,000 cells and 250,000 fill and decap cells: the tools' time-outs
+# are stretched accordingly
+patience = 4
 
 [files]
 synth = "build/flow/synth.v"
@@ -267,8 +271,12 @@ sources.VSS = [
 # Memories
 # ----------------------------------------------------------------------------
 
+# The layout is made with run-time copies of the kit's LEFs that give every
+# input pin a gate area, so that the antenna rules hold at the macro pins
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"

@@ -122,9 +122,12 @@ latency::
     ODB=build/flow/final.odb SPEF_SLOW=slow.spef SPEF_FAST=fast.spef \
         openroad -exit -no_init scripts/clock_report.tcl
 
-Both SPEF files are required. ``CLOCKS`` narrows the list of clocks. The
-script does not check clock slew, duty cycle, the clock gates' own timing or
-shift mode, where scan_clk is the only clock.
+Both SPEF files are required. Each corner is reported by a session of its own
+(``CORNER=slow`` or ``fast`` runs one), because with both corners loaded a
+generated clock takes the slow delays up to its source at the fast corner too.
+``CLOCKS`` narrows the list of clocks. The script does not check clock slew,
+duty cycle, the clock gates' own timing or shift mode, where scan_clk is the
+only clock.
 
 5 Utilization
 -------------

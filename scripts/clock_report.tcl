@@ -5,6 +5,7 @@
 #
 # ODB=DB SPEF_SLOW=FILE SPEF_FAST=FILE [SDC=FILE] [CLOCKS=LIST] \
 #     openroad -exit -no_init scripts/clock_report.tcl
+# CORNER=slow or fast reports one corner alone
 
 # Clock, skew limit and insertion limit in ns
 set targets {
@@ -15,8 +16,6 @@ set targets {
     rclk2    0.5 3.0
     rclk3    0.5 3.0
 }
-set corners {slow fast}
-
 proc fail {message} {
     puts "FAIL  $message"
     puts "FAIL"
@@ -29,6 +28,42 @@ proc env_or {name default} {
 }
 
 # ----------------------------------------------------------------------------
+# One session a corner
+# ----------------------------------------------------------------------------
+
+# With both corners loaded, a generated clock takes the slow delays up to its
+# source at the fast corner too, so each corner is reported by a session of
+# its own (CORNER) and the results are joined here
+if {[env_or CORNER ""] eq ""} {
+    set failed 0
+    set header ""
+    set rows {}
+    set notes {}
+    foreach corner {slow fast} {
+        set ::env(CORNER) $corner
+        set status [catch {exec openroad -exit -no_init [info script] 2>@1} output]
+        set verdict ""
+        foreach line [split $output "\n"] {
+            if {[string match "verdict *" $line]} {
+                set header $line
+            } elseif {[regexp {^(PASS|FAIL|INFO) } $line]} {
+                if {[string match "INFO *" $line]} { lappend notes $line } else { lappend rows $line }
+            } elseif {$line in {PASS FAIL}} {
+                set verdict $line
+            }
+        }
+        if {$status || $verdict ne "PASS"} { set failed 1 }
+        if {$verdict eq ""} { lappend rows "FAIL  the $corner session gave no verdict" }
+    }
+    if {$header ne ""} { puts $header }
+    foreach line [concat $rows $notes] { puts $line }
+    puts [expr {$failed ? "FAIL" : "PASS"}]
+    exit $failed
+}
+set corners [list [env_or CORNER ""]]
+if {$corners ni {slow fast}} { fail "unknown corner $corners (CORNER is slow or fast)" }
+
+# ----------------------------------------------------------------------------
 # Libraries, database, parasitics and constraints
 # ----------------------------------------------------------------------------
 
@@ -38,13 +73,11 @@ proc load {} {
 
     set odb [env_or ODB ""]
     set sdc [env_or SDC constraints/func.sdc]
-    set spef(slow) [env_or SPEF_SLOW ""]
-    set spef(fast) [env_or SPEF_FAST ""]
+    set corner [lindex $::corners 0]
+    set spef [env_or SPEF_[string toupper $corner] ""]
     if {$odb eq ""} { fail "no database given (ODB)" }
-    foreach corner $::corners {
-        if {$spef($corner) eq ""} { fail "no SPEF given for the $corner corner (SPEF_[string toupper $corner])" }
-    }
-    foreach file [list $odb $sdc $spef(slow) $spef(fast)] {
+    if {$spef eq ""} { fail "no SPEF given for the $corner corner (SPEF_[string toupper $corner])" }
+    foreach file [list $odb $sdc $spef] {
         if {![file exists $file]} { fail "$file is missing" }
     }
 
@@ -56,17 +89,13 @@ proc load {} {
         if {![file exists $::view_dir/$master.lib]} { fail "$::view_dir/$master.lib is missing" }
         lappend macros $::view_dir/$master.lib
     }
-    define_corners {*}$::corners
-    foreach corner $::corners lib [list $::lib_slow $::lib_fast] {
-        read_liberty -corner $corner $lib
-        foreach view $macros { read_liberty -corner $corner $view }
-    }
-    foreach corner $::corners {
-        read_spef -corner $corner $spef($corner)
-    }
+    define_corners $corner
+    read_liberty -corner $corner [expr {$corner eq "slow" ? $::lib_slow : $::lib_fast}]
+    foreach view $macros { read_liberty -corner $corner $view }
+    read_spef -corner $corner $spef
     set ::clock_tree_built 1
     uplevel #0 [list read_sdc $sdc]
-    puts "INFO  parasitics: SPEF $spef(slow) (slow), $spef(fast) (fast)"
+    puts "INFO  parasitics at $corner: SPEF $spef"
 }
 
 # ----------------------------------------------------------------------------

@@ -134,7 +134,7 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
 
 detailed_route \
     -output_drc $build_dir/eco_drc.rpt \

@@ -52,6 +52,7 @@ set setup_worst [worst max]
 set hold_worst  [worst min]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
+set antenna_misses [check_antennas]
 set router_markers 0
 if {[file exists $build_dir/route_drc.rpt]} {
     set router_markers [regexp -all -line {^violation type:} [exec cat $build_dir/route_drc.rpt]]
@@ -63,9 +64,11 @@ puts $report [format "%-22s %10.3f" hold_worst_ns $hold_worst]
 puts $report [format "%-22s %10d" slew_violations $slew_misses]
 puts $report [format "%-22s %10d" cap_violations $cap_misses]
 puts $report [format "%-22s %10d" router_markers $router_markers]
+puts $report [format "%-22s %10d" antenna_violations $antenna_misses]
 close $report
 
-set needed [expr {$setup_worst < 0.0 || $hold_worst < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $router_markers > 0}]
+set needed [expr {$setup_worst < 0.0 || $hold_worst < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $router_markers > 0 \
+                  || $antenna_misses > 0}]
 if {!$needed} {
     set report [open $report_file a]
     puts $report "\nnothing to repair, database written unchanged"
@@ -139,9 +142,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 detailed_route \
     -output_drc $build_dir/eco_drc.rpt \
     -verbose 1
+# Fill and decap are out, so the diodes find room beside their gates. On
+# routed wires the repair takes one pass a round.
 for {set round 1} {$round <= 3} {incr round} {
     if {[check_antennas] == 0} break
-    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
     detailed_route \
         -output_drc $build_dir/eco_drc.rpt \
         -verbose 1

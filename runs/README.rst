@@ -7,13 +7,16 @@ specification's uncertainty, from the flow's own reports: placement parasitics
 before the clock tree, extracted parasitics after routing. Area is standard
 cells without taps, fill and macros.
 
-===  =========================  =============  ========  ========  =========  ===========  ===  ==========
-Run  Change                     Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  GR overflow  DRC  Area (um2)
-===  =========================  =============  ========  ========  =========  ===========  ===  ==========
-r01  first full RTL, depth 16   placement      +0.747    0.000     +0.21      not run      --   766,702
-r02  ``DESKEW_DEPTH`` 8         placement      +0.78     0.000     +0.22      not run      --   745,718
-r03  scan, trees, global route  global route   +0.011    0.000     -0.870     0            --   not read
-===  =========================  =============  ========  ========  =========  ===========  ===  ==========
+===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
+Run  Change                     Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  GR overflow  DRC  Area (um2)
+===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
+r01  first full RTL, depth 16   placement       +0.747    0.000     +0.21      not run      --   766,702
+r02  ``DESKEW_DEPTH`` 8         placement       +0.78     0.000     +0.22      not run      --   745,718
+r03  scan, trees, global route  global route    +0.011    0.000     -0.870     0            --   not read
+r04  balanced trees, routing    detailed route  -0.013    -0.013    -0.024     80           0    806,114
+===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
-The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst`` and
-``r03_clock_tree_global_route.rst``.
+The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
+``r03_clock_tree_global_route.rst`` and ``r04_balanced_trees_routing.rst``. The
+r04 timing is that of the global-route repair, and its DRC column is the
+detailed router's own marker count.

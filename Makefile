@@ -106,7 +106,7 @@ finish: route
 
 # The ECO writes its database and GDS even when it has nothing to repair
 eco: finish
-	$(call run_stage,eco,$(ECO_INPUTS),,$(BUILD)/eco.gds,{ $(OPENROAD_ROUTE) flow/eco.tcl && $(call stream,eco); })
+	$(call run_stage,eco,$(ECO_INPUTS),,$(BUILD)/eco.gds,{ ECO_STEP=extract $(OPENROAD_ROUTE) flow/eco.tcl && $(OPENROAD_ROUTE) flow/eco.tcl && $(call stream,eco); })
 
 layout: eco
 
@@ -171,16 +171,18 @@ test-early: ci-flow
 
 SIGNOFF_OUT := build/signoff/gimbalring
 
-# The whole sign-off of the finished layout, then the own checks on its
-# parasitics. Both always run; the target fails if either fails.
-signoff: layout
+# The whole sign-off of the filled and streamed layout, then the own checks
+# on its parasitics. Both always run, and the target fails if either fails.
+# The ECO stage does not yet give a database that routes (run r05), so
+# sign-off and hand-off take the layout ahead of it.
+signoff: finish
 	status=0; \
 	signoff run signoff/gimbalring.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	bash scripts/own_checks.sh $(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC for both modes
-handoff: layout
+handoff: finish
 	for corner in tt_025C_1v80 ss_100C_1v60 ff_n40C_1v95; do \
 	    HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > build/handoff_$$corner.log 2>&1 || exit 1; \
 	done

@@ -37,8 +37,19 @@ foreach master [concat $fill_cells $decap_cells [list $tap_cell]] {
 }
 file delete $report_file
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# Extraction drops the router's patches and leaves wires that the detailed
+# router refuses (DRT-1010), so the parasitics come from a session of their
+# own (ECO_STEP=extract) through a SPEF file
+set spef_file $build_dir/eco_input.spef
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef_file
+    exit
+}
+foreach corner $corners {
+    read_spef -corner $corner $spef_file
+}
 
 # ----------------------------------------------------------------------------
 # What is left to repair
@@ -181,5 +192,6 @@ puts $report [format "%-22s %10d" router_markers_after $markers]
 puts $report [format "%-22s %10d" antenna_violations $antennas]
 close $report
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_timing_table $report_file "After the ECO, extracted parasitics" $corners

@@ -25,7 +25,7 @@ switch $corner {
     ff_n40C_1v95 { read_liberty $lib_fast }
     default      { error "unknown corner $corner" }
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/final.odb
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -34,14 +34,14 @@ if [ -z "$spef_slow" ] || [ -z "$spef_fast" ]; then
 fi
 
 run utilization openroad -python scripts/utilization.py $flow/floorplan.odb --window 44 48
-run floorplan openroad -python scripts/check_floorplan.py --placed $flow/eco.odb
-run clock_trees env ODB=$flow/eco.odb SPEF_SLOW="$spef_slow" SPEF_FAST="$spef_fast" \
+run floorplan openroad -python scripts/check_floorplan.py --placed $flow/final.odb
+run clock_trees env ODB=$flow/final.odb SPEF_SLOW="$spef_slow" SPEF_FAST="$spef_fast" \
     openroad -exit -no_init scripts/clock_report.tcl
-run gray_buses env ODB=$flow/eco.odb SPEF_SLOW="$spef_slow" SPEF_FAST="$spef_fast" \
+run gray_buses env ODB=$flow/final.odb SPEF_SLOW="$spef_slow" SPEF_FAST="$spef_fast" \
     REPORT=$log_dir/gray_buses.txt openroad -exit -no_init scripts/gray_bus_report.tcl
-run scan_shift bash scripts/scan_shift_sim.sh $flow/eco.v $flow/scan_chains.txt
+run scan_shift bash scripts/scan_shift_sim.sh $flow/final.v $flow/scan_chains.txt
 run reset_rtl bash scripts/reset_xcheck.sh
-run reset_netlist bash scripts/reset_xcheck.sh $flow/eco.v
+run reset_netlist bash scripts/reset_xcheck.sh $flow/final.v
 
 if [ $failed -ne 0 ]; then
     echo "FAIL"

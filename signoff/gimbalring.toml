@@ -12,8 +12,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/eco.odb"
-gds   = "build/flow/eco.gds"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

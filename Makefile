@@ -187,8 +187,8 @@ handoff: finish
 	    HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > build/handoff_$$corner.log 2>&1 || exit 1; \
 	done
 
-# Small picture of the latest checkpoint for the README (runs/layout.png)
-PICTURE_ODB ?= $(BUILD)/cts.odb
+# Picture of the finished layout for the README (runs/layout.png)
+PICTURE_ODB ?= $(BUILD)/final.odb
 picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > build/picture.log 2>&1

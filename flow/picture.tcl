@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Small placement-density picture of a checkpoint
+# Small layout picture of a checkpoint
 # ============================================================================
 
 source flow/settings.tcl
@@ -11,9 +11,9 @@ foreach master $sram_masters {
 }
 read_db $::env(PICTURE_ODB)
 
-# Power straps hide the cells at this scale, so the density map is drawn instead
-save_image -width 640 \
+# Power straps and fill hide the cells and wires at this scale
+save_image -width 1280 \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
-    -display_option {{Heat Maps/Placement Density} true} \
+    -display_option {{Instances/Physical/Fill cell} false} \
     $::env(PICTURE_PNG)

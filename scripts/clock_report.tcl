@@ -107,13 +107,14 @@ proc load {} {
 # register's latency is the start of the generated clock's tree and counts
 # into that clock's insertion; it is reported apart from its master's skew.
 proc generator_pins {} {
+    foreach cell [all_registers -cells] { set register([get_full_name $cell]) 1 }
     set pins {}
     foreach clock [all_clocks] {
         if {![$clock is_generated]} continue
         foreach source [$clock sources] {
-            foreach start [all_fanin -to $source -startpoints_only -flat] {
+            foreach start [get_fanin -to $source -startpoints_only -flat] {
                 set cell [get_cells -quiet -of_objects $start]
-                if {$cell eq "" || ![get_property $cell is_sequential]} continue
+                if {$cell eq "" || ![info exists register([get_full_name $cell])]} continue
                 foreach pin [get_pins -of_objects $cell -filter "is_clock"] { lappend pins [get_full_name $pin] }
             }
         }

@@ -14,9 +14,12 @@ r01  first full RTL, depth 16   placement       +0.747    0.000     +0.21      n
 r02  ``DESKEW_DEPTH`` 8         placement       +0.78     0.000     +0.22      not run      --   745,718
 r03  scan, trees, global route  global route    +0.011    0.000     -0.870     0            --   not read
 r04  balanced trees, routing    detailed route  -0.013    -0.013    -0.024     80           0    806,114
+r05  sign-off of r04 layout     sign-off        -10.446   -2241     -0.036     80           0    806,114
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
 The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
-``r03_clock_tree_global_route.rst`` and ``r04_balanced_trees_routing.rst``. The
-r04 timing is that of the global-route repair, and its DRC column is the
-detailed router's own marker count.
+``r03_clock_tree_global_route.rst``, ``r04_balanced_trees_routing.rst`` and
+``r05_first_signoff.rst``. The r04 timing is that of the global-route repair,
+and its DRC column is the detailed router's own marker count. The r05 figures
+come from the sign-off command, with its own extraction, at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold, and its DRC column from the kit's deck.

@@ -316,7 +316,8 @@ run r13 is the first to carry every fix.
        earliest on r11's placement).
      - Serious
      - Each deskew stage has a gate of its own for its 25 registers.
-     - Testbench (all runs), clock report in run r13
+     - Testbench (all runs, and ``deskew_mirror`` for the last stages of
+       lanes 1 and 3), clock report in run r13
    * - R27
      - The result link's output register copied the head packet slot every
        cycle, and the slots are never reset, so ``res_data`` showed unwritten

@@ -182,11 +182,14 @@ class Case:
     # Word times at each lane pin, quantized to its rclk edges
     def place_words(self):
         self.edges = []
-        lag_ps = self.lag_cycles * CORE_PERIOD_PS
+        lag_ps = abs(self.lag_cycles) * CORE_PERIOD_PS
+
+        # A negative lag makes the first reader of each pair the later one
+        later_member = 1 if self.lag_cycles >= 0 else 0
         for lane in range(4):
             period = self.periods[lane]
             words = len(self.samples[lane]) // 4
-            start_x256 = 256 * (lag_ps if lane % 2 else 0)
+            start_x256 = 256 * (lag_ps if lane % 2 == later_member else 0)
             edges = np.empty(words, dtype=np.int64)
             previous = -1
             for word in range(words):
@@ -441,6 +444,20 @@ def case_track_wrap():
                 "20 samples early and the next one 20 samples late.")
 
 
+def case_deskew_mirror():
+    wedges = random_wedges(32, 14)
+
+    # Lanes 1 and 3 lead at the pins and are delayed in their own deskew lines,
+    # so both lines are read at their last stage
+    config = base_config(14)
+    config.deskew = [0, LAG_CYCLES, 0, LAG_CYCLES]
+    return Case("deskew_mirror", 14, [mhz(71.2), mhz(77.8), mhz(75.3), mhz(70.6)], wedges, config,
+                "Two tracks of 16 wedges with the pairs' skew mirrored. Lanes 1 and 3 lead lanes 0 "
+                "and 2 by 8 core cycles at the pins, and DESKEW is 0, 8, 0 and 8, so the deskew "
+                "lines of lanes 1 and 3 are read at their last stage.",
+                lag_cycles=-LAG_CYCLES)
+
+
 def case_capture():
     wedges = random_wedges(12, 13)
 
@@ -567,7 +584,7 @@ def report(case, result, run_cycles):
 def main():
     builders = [case_workload, case_lane_reset, case_core_reset, case_axi_reset, case_sync_marks,
                 case_phase_invariance, case_backpressure, case_registers, case_sram_access,
-                case_overflow, case_track_wrap, case_capture]
+                case_overflow, case_track_wrap, case_capture, case_deskew_mirror]
     selected = sys.argv[1:]
     for builder in builders:
         case = builder()

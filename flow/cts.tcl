@@ -159,11 +159,64 @@ proc parent_net {net} {
 
 # The tree builder gives every gate a tree of its own with a root buffer and
 # a branch level, even for 18 registers, so gated registers came two levels
-# after the free ones. A gate with at most a cluster's worth of registers now
-# drives them directly. Larger gated trees stay, since a gate driving their
-# spread leaf buffers itself took 1.1 ns with a 1.0 ns edge. The buffers are
-# only cut loose here and deleted by the shift-mode pass, because repair in
-# this session crashed in the resizer (signal 11) once they were deleted.
+# after the free ones. A gate with at most gate_flatten_max registers loses
+# that tree for one level of leaf buffers. Larger gated trees stay, since a
+# gate driving their spread leaf buffers itself took 1.1 ns with a 1.0 ns
+# edge. The builder's buffers are only cut loose here and deleted by the
+# shift-mode pass, because repair in this session crashed in the resizer
+# (signal 11) once they were deleted.
+# Each flattened gate drives one clkbuf_16 for every group of at most
+# gate_leaf_size registers within gate_leaf_diameter (half perimeter), split
+# at the median of the wider side, with the buffer at the group's centre. Run r13's gates drove up to 30 registers
+# straight, and 2,187 of their clock pins had an edge over 150 ps at tt
+# (sdlclkp_4 with 8 to 15 registers: 236 ps median).
+set gate_leaf_count 0
+proc split_sinks {sinks size diameter} {
+    if {[llength $sinks] < 2} { return [list $sinks] }
+    set points {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $sinks] <= $size && $width + $height <= $diameter * $dbu} { return [list $sinks] }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set points [lsort -real -index $index $points]
+    set half [expr {[llength $points] / 2}]
+    set low  [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 0 }]
+    set high [lmap point [lrange $points $half end] { lindex $point 0 }]
+    return [concat [split_sinks $low $size $diameter] [split_sinks $high $size $diameter]]
+}
+proc add_leaf_buffers {root sinks prefix} {
+    global gate_leaf_size gate_leaf_diameter gate_leaf_buffer gate_leaf_count
+    set block [ord::get_db_block]
+    foreach group [split_sinks $sinks $gate_leaf_size $gate_leaf_diameter] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_buffer] "${prefix}_$gate_leaf_count"]
+        $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${prefix}_net_$gate_leaf_count"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm X] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr gate_leaf_count
+    }
+}
+
 set gates_flattened 0
 set buffers_removed 0
 foreach gate [$block getInsts] {
@@ -188,20 +241,17 @@ foreach gate [$block getInsts] {
             }
         }
     }
-    if {![llength $buffers] || [llength $sinks] > $cts_cluster_size} continue
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $root
-    }
+    if {![llength $buffers] || [llength $sinks] > $gate_flatten_max} continue
     foreach buffer $buffers {
         foreach pin {A X} {
             [$buffer findITerm $pin] disconnect
         }
         incr buffers_removed
     }
+    add_leaf_buffers $root $sinks clock_gate_leaf
     incr gates_flattened
 }
-puts "cts: $gates_flattened gated trees flattened, $buffers_removed buffers removed"
+puts "cts: $gates_flattened gated trees rebuilt with $gate_leaf_count leaf buffers, $buffers_removed buffers removed"
 
 # Leaf drivers of the tree built on a source net
 proc leaf_drivers {source} {
@@ -217,42 +267,45 @@ proc leaf_drivers {source} {
     return $drivers
 }
 
+# Every SRAM clock pin gets a clkbuf_16 of its own beside it, fed from the
+# net above the leaf nearest to the pin, so that it arrives one buffer after
+# that net like the registers. Run r13 hung each macro on its nearest leaf,
+# or a buffer beyond 150 um, with clk1 on the same net as clk0: clk1 sits in
+# the strip between the macro and the south edge, 400 to 600 um from clk0
+# round the macro, and reached 0.55 ns of edge at tt behind a leaf with 32
+# registers.
 foreach {inst source} $sram_clocks {
-    set pin [$inst findITerm clk0]
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_distance 1e12
-    foreach driver [leaf_drivers $source] {
-        set box [[$driver getInst] getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $driver
+    set macro [lindex [split [$inst getName] /] 0]
+    foreach pin_name {clk0 clk1} {
+        set pin [$inst findITerm $pin_name]
+        lassign [$pin getAvgXY] found x y
+        set best ""
+        set best_distance 1e12
+        foreach driver [leaf_drivers $source] {
+            set box [[$driver getInst] getBBox]
+            set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $driver
+            }
         }
-    }
-    if {$best eq ""} {
-        error "no leaf of the $source tree for [$inst getName]"
-    }
-    # A macro far from every leaf, such as u_sched1 at the east end, gets a
-    # buffer of its own beside the pin, fed from the net above the leaf, so
-    # that the leaf does not drive the whole stub and the extra stage does
-    # not make the macro the latest sink
-    set clock_net [$best getNet]
-    set distance [expr {$best_distance / double($dbu)}]
-    if {$distance > $sram_clock_reach} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] "sram_clock_buf_[lindex [split [$inst getName] /] 0]"]
-        $buffer setLocation [expr {int($x)}] [expr {int($y + 10 * $dbu)}]
-        $buffer setPlacementStatus PLACED
-        set clock_net [odb::dbNet_create $block "sram_clock_[lindex [split [$inst getName] /] 0]"]
-        $clock_net setSigType CLOCK
+        if {$best eq ""} {
+            error "no leaf of the $source tree for [$inst getName]/$pin_name"
+        }
         set source_net [parent_net [$best getNet]]
         if {$source_net eq ""} { set source_net [$best getNet] }
+        # The legalizer takes the buffer to the nearest free site: clk1's
+        # lies in the channel beside the macro's corner
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] "sram_clock_buf_${macro}_$pin_name"]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set clock_net [odb::dbNet_create $block "sram_clock_${macro}_$pin_name"]
+        $clock_net setSigType CLOCK
         [$buffer findITerm A] connect $source_net
         [$buffer findITerm X] connect $clock_net
+        $pin connect $clock_net
+        puts "cts: [$inst getName]/$pin_name on [$clock_net getName] from [$source_net getName], [format %.0f [expr {$best_distance / double($dbu)}]] um from [[$best getNet] getName]"
     }
-    $pin connect $clock_net
-    [$inst findITerm clk1] connect $clock_net
-    puts "cts: [$inst getName]/clk0 on [$clock_net getName], [format %.0f $distance] um from [[$best getNet] getName]"
 }
 add_global_connection -net $power_net  -pin_pattern {^(VPWR|VPB)$} -power
 add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB)$} -ground
@@ -459,6 +512,28 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
 }
 puts "cts: $trim_count trim buffers, $lift_count gates moved up"
 
+# Clock pins left on a long net, often one level above the leaves, get
+# leaf buffers of their own. At the slow corner an edge is 1.25 to 1.5
+# times that at tt, whose limit is 150 ps.
+for {set round 1} {$round <= 2} {incr round} {
+    set slow_pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {[[[$db_pin getInst] getMaster] isBlock]} continue
+        dict lappend slow_pins [$db_pin getNet] $db_pin
+    }
+    set count 0
+    dict for {net pins} $slow_pins {
+        add_leaf_buffers $net $pins clock_pin_leaf
+        incr count [llength $pins]
+    }
+    global_connect
+    estimate_parasitics -placement
+    puts "cts: edge round $round, $count clock pins on new leaf buffers"
+    if {!$count} break
+}
+
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
@@ -486,6 +561,14 @@ foreach net [$block getNets] {
         if {![string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
     }
     if {$loads > 0 && $buffered} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+
+# The SRAMs' clk1 nets run round the macro into the strip
+foreach net [$block getNets] {
+    if {[string match sram_clock_* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk_nets
     }

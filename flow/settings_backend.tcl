@@ -22,13 +22,22 @@ set scan_band_height 30.0
 # clkbuf_4 drove a branch level of r11's tree in 0.6 to 0.7 ns at ss
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
-set cts_cluster_size     30
-set cts_cluster_diameter 100
+# Leaf clusters: clkbuf_16 leaves with 24 to 31 registers had a median
+# edge of 150 ps at tt on run r13's routed tree, at most 16 about 100 ps
+set cts_cluster_size     16
+set cts_cluster_diameter 60
 set cts_buffer_distance  550
-# Tap buffers that hang clock pins onto a tree net, and the distance from
-# its leaf beyond which an SRAM clock pin gets one
+# Tap buffers that hang clock pins onto a tree net, SRAM clock pins too
 set tap_buffer       sky130_fd_sc_hd__clkbuf_16
-set sram_clock_reach 150.0
+# Gates with at most gate_flatten_max registers drive leaf buffers of
+# their own, each for at most gate_leaf_size registers
+set gate_flatten_max 32
+set gate_leaf_size   16
+set gate_leaf_diameter 80
+set gate_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+# Edge at a register's clock pin, slow corner, beyond which it gets a leaf
+# buffer of its own
+set clock_pin_slew   0.18
 # Shift-mode test clock of each rclk mux: buffer, the delay of one stage of
 # the chain in ns (0.37 to 0.41 at ss on r11's placement), and the spacing
 # of the chain from a tree net to the mux in um
@@ -47,6 +56,13 @@ set trunk_ndr_width   2
 set trunk_ndr_spacing 2
 
 set setup_margin     0.05
+# Margins of the route stage's repair_design below the slew and capacitance
+# limits. Run r13's extracted wires came up to 21% over what repair had seen
+# on the global-route estimate (1.813 ns slew against 1.5 on antenna diodes,
+# 238.8 fF against 198.7), and the SRAM outputs at tt 19% over (32.7 fF
+# against 27.56).
+set route_slew_margin 50
+set route_cap_margin  30
 set hold_margin      0.10
 set max_buffer_pct   10
 set detail_padding   0
@@ -60,6 +76,9 @@ set layer_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set antenna_cell     sky130_fd_sc_hd__diode_2
 set antenna_iterations   5
 set antenna_ratio_margin 30
+# Rounds of repair on the routed wires, each followed by detailed routing
+set antenna_drt_rounds   3
+set antenna_drt_margin   10
 
 # Extraction with the kit's rules by corner, maximum RC at ss and minimum at
 # ff, and its cut resistances in ohm a cut, which the technology LEF leaves

@@ -61,7 +61,7 @@ write_timing_table $report_file "Global routing, before repair" $corners
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route_congestion_design.rpt
@@ -88,21 +88,6 @@ repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $ant
 check_placement -verbose
 check_antennas -report_file $build_dir/route_antenna_global.rpt
 
-# ----------------------------------------------------------------------------
-# Decap
-# ----------------------------------------------------------------------------
-
-# Decap goes in before detailed routing, so that the router sees it. Only
-# the plain fill cells are added after routing. Gaps of one and two sites
-# take fill now, because the placer must close every gap it visits. The tie
-# cells' padding is dropped first, or the check counts the decap beside them.
-set_placement_padding -masters [lindex $tie_cell 0] -left 0 -right 0
-filler_placement -prefix DECAP_ [concat $decap_cells [lrange $fill_cells end-1 end]]
-add_global_connection -net $power_net  -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-global_connect
-check_placement -verbose
-
 write_db $build_dir/route_global.odb
 
 # A floorplan or tree is judged here before any detailed routing
@@ -120,11 +105,52 @@ set route_options [list -output_drc $build_dir/route_drc.rpt -output_maze $build
     -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
 
-# Antenna misses left on the routed wires are reported here and counted in
-# the table below. Repair after routing is not run. Jumper-only rounds
-# inserted nothing, since decap fills the rows by then (runs r04), and rounds
-# that took the decap out for diodes stopped the incremental route with
-# DRT-1231 on an untouched flop's pin (runs r12).
+# Antenna misses on the routed wires are repaired in this session, where the
+# detailed router keeps its pin access: diodes go into free sites, and the
+# router then routes the changed nets again. Run r13 left 139 nets over the
+# ratio with diodes before detailed routing only, up to 18 times the limit
+# on met3, on nets that the check on the global route had passed. Repair on a routed database read into a new session stopped
+# in pin access with DRT-1231 on untouched reset pins (runs r12), and the
+# decap that filled the rows left the diodes no sites, so decap now follows
+# this repair.
+proc count_diodes {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::antenna_cell} { incr count }
+    }
+    return $count
+}
+
+set antenna_rounds 0
+set antennas [check_antennas]
+puts "route: $antennas antenna nets after detailed routing"
+while {$antennas > 0 && $antenna_rounds < $antenna_drt_rounds} {
+    incr antenna_rounds
+    set diodes [count_diodes]
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_drt_margin
+    set added [expr {[count_diodes] - $diodes}]
+    puts "route: antenna round $antenna_rounds, $added diodes"
+    if {!$added} break
+    detailed_route {*}$route_options
+    set antennas [check_antennas]
+    puts "route: $antennas antenna nets after round $antenna_rounds"
+}
+
+# ----------------------------------------------------------------------------
+# Decap
+# ----------------------------------------------------------------------------
+
+# Decap goes in once the wires and diodes are final; the finish stage adds
+# only the plain fill cells. Gaps of one and two sites take fill now,
+# because the placer must close every gap it visits. The tie
+# cells' padding is dropped first, or the check counts the decap beside them.
+set_placement_padding -masters [lindex $tie_cell 0] -left 0 -right 0
+filler_placement -prefix DECAP_ [concat $decap_cells [lrange $fill_cells end-1 end]]
+add_global_connection -net $power_net  -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+check_placement -verbose
+
 write_db $build_dir/route.odb
 check_antennas -report_file $build_dir/route_antenna.rpt
 

@@ -255,8 +255,8 @@ the flow, not in the plan.
        end of the row. A leaf driving that stub gives a slow clock edge at
        the macro.
      - Minor
-     - Each SRAM clock pin more than 150 um from its leaf gets a clkbuf_16
-       of its own beside the pin.
+     - Every SRAM clock pin gets a clkbuf_16 of its own beside the pin, fed
+       from the net above its nearest leaf.
      - Clock report, sign-off clock slew
    * - R22
      - Port 1's clock follows port 0's so that no macro pin is unclocked in
@@ -329,3 +329,46 @@ run r13 is the first to carry every fix.
        into the output register's input and missed setup by 0.63 ns at
        placement in run r12.
      - Testbench (all runs), sign-off rtl check in run r13
+
+5 Cases Found in Run r13
+========================
+
+Run r13 and the trials on its databases (run r14's record, section 1) raised
+the cases in the following table. Run r14 is the first to carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - 6,019 of 11,612 clock pins had an edge over 150 ps at tt. Gates drove
+       up to 30 registers straight (2,187 pins, sdlclkp_4 with 8 to 15
+       registers at 236 ps median), clkbuf_16 leaves with 24 to 31
+       registers sat at the limit (3,844 pins), and each SRAM's ``clk1``,
+       in the strip beyond the macro, hung on a leaf with up to 32
+       registers (0.55 ns).
+     - Serious
+     - Leaf clusters of at most 16 registers within 60 um, a level of
+       clkbuf_16 leaves under each small gate, a buffer for every SRAM
+       clock pin, and leaf buffers for clock pins still over 0.18 ns at ss.
+     - Sign-off clocks check in run r14 (passes)
+   * - R29
+     - 139 nets broke an antenna rule on the routed wires, up to 18 times
+       the ratio on met3, although the check on the global route had passed
+       all but one. Diodes went in before detailed routing only.
+     - Serious
+     - Repair after detailed routing in the route stage's own session,
+       in up to three rounds, with decap placed afterwards.
+     - Sign-off antenna check in run r14 (1 net left)
+   * - R30
+     - The route stage's repair_design worked to the limits on the
+       global-route estimate, and extraction came up to 21% over it (218
+       slew pins at ss, 18 capacitance pins, SRAM ``dout0`` at tt).
+     - Minor
+     - Repair keeps 50% slew and 30% capacitance margin.
+     - Sign-off electrical check in run r14

@@ -758,10 +758,12 @@ The core_clk tree starts at the pin at the centre of the north edge. Its trunk
 runs along the band on met3 and met4, with twice the normal width and spacing
 on the nets from the root to the leaf buffers, and it is balanced over the
 registers and the macro clock pins. The macro clock pins are left out while the
-tree is built, since the tree builder would give them a tree of their own,
-and are then joined to the nearest register leaf. Clock buffers
-(sky130_fd_sc_hd__clkbuf_4, clkbuf_8 and clkbuf_16) are repeated about every
-550 um, and leaf clusters hold up to 30 sinks within 100 um.
+tree is built, since the tree builder would give them a tree of their own.
+Each macro clock pin then gets a clkbuf_16 beside it, fed from the net above
+its nearest register leaf, so that it sits one buffer below that net like the
+registers. Clock buffers (sky130_fd_sc_hd__clkbuf_8 and clkbuf_16) are
+repeated about every 550 um, and leaf clusters hold up to 16 sinks within
+60 um, which keeps the clock slew at the register pins within 150 ps at tt.
 
 Insertion is set by the number of buffer stages, not by the wire. At ss one
 repeated clkbuf_16 stage is estimated to cover about 550 um in about 0.37 ns
@@ -783,10 +785,14 @@ rectilinear tree are as follows:
 The insertion margin is therefore smallest at the two ends of the band, near
 the macro row, and the clock report of the new floorplan's routed run gives
 the figure there. Clock gates are one level deep and stand near their sinks. A
-gate whose registers arrive more than 0.12 ns ahead of the free registers'
-mean gets clock buffers in front of its clock pin until they no longer do, and
-a register that arrives ahead of nearly every free register of its clock gets
-a buffer. Each stage of a deskew line has a gate of its own for its 25
+gate with at most 32 registers drives clkbuf_16 leaves of its own, each for
+at most 16 registers within 80 um, and larger gated trees are built by the
+tree builder. A gate whose registers arrive more than 0.12 ns after the free
+registers' mean moves up the tree by at most two levels, and one whose
+registers arrive more than 0.12 ns ahead gets clock buffers in front of its
+clock pin until they no longer do. A register that arrives ahead of nearly
+every free register of its clock gets a buffer, and a clock pin whose edge
+at ss is still over 0.18 ns gets a leaf buffer of its own. Each stage of a deskew line has a gate of its own for its 25
 registers, because one gate for the whole line took three buffer levels of
 its own and made the end lanes' lines the latest core_clk sinks.
 

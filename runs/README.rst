@@ -23,6 +23,7 @@ r10  macro row on south edge    global route    --        --        --         0
 r11  release, clean build       sign-off        -2.846    -343.8    -0.046     15           0    809,703
 r12  fitted RC, tree trials     clock tree      -0.625    -3.2      --         not run      --   --
 r13  fitted RC, rebuilt tree    sign-off        +0.294    0.000     +0.055     0            0    825,270
+r14  leaf buffers, antennas     sign-off        -0.324    -0.324    -0.060     0            0    873,929
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
 The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
@@ -30,8 +31,8 @@ The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
 ``r05_first_signoff.rst``, ``r06_detour_diagnosis.rst``,
 ``r07_clean_signoff.rst``, ``r08_critical_nets_trial.rst``,
 ``r09_bands_trial.rst``, ``r10_south_row_trials.rst``,
-``r11_release_signoff.rst``, ``r12_fitted_rc_trials.rst`` and
-``r13_clean_signoff.rst``. The r04 timing
+``r11_release_signoff.rst``, ``r12_fitted_rc_trials.rst``,
+``r13_clean_signoff.rst`` and ``r14_clean_signoff.rst``. The r04 timing
 is that of the global-route repair, and its DRC column is the detailed router's own marker count. The r05 figures
 come from the sign-off command, with its own extraction, at ss_100C_1v60 for
 setup and ff_n40C_1v95 for hold, and its DRC column from the kit's deck. r06
@@ -64,3 +65,8 @@ placement parasitics with the fitted RC.
 The r13 figures come from the sign-off command as for r11, with hold the
 worst of both modes (ff_n40C_1v95); its route stage was started twice and its
 sign-off run twice (record, section 3).
+
+The r14 figures come from the sign-off command as for r13, with hold the
+worst of both modes (shift, ff_n40C_1v95). It ran once from an empty build
+folder. Its record also holds the tree and antenna trials on r13's databases
+that led to it.

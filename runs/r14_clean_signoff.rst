@@ -188,9 +188,14 @@ The misses that remain or are new have two causes:
   shift pass allowed for on placement parasitics.
 
 The Gray-bus skew of the write pointers of lanes 0 and 3 (1.199 and
-1.148 ns at ss, r13 0.261 ns) was not traced to its bit: the four bits'
-launch clocks agree within 10 ps on the sign-off's parasitics, and the
-placement is that of r13, so one bit's route changed in the route stage.
+1.148 ns at ss, r13 0.261 ns) comes from hold buffers on three of the four
+bits, put in by the shift-mode hold repair, where the lane and core
+registers share the scan clock::
+
+    u_lane0/wr_gray[1]_reg/Q (sky130_fd_sc_hd__sdfrtp_1)                 0.840
+    u_lane0/g_pointer_sync[1].u_wr_sync/hold18341/X (dlygate4sd3_1)      1.257    2.097
+    u_lane0/wr_bin[3]_reg/Q (sky130_fd_sc_hd__sdfrtp_1)                  0.898    0.898
+
 Each of the remaining misses is small and local, which is the
 ECO stage's work, but the stage still stops in pin access on a database read
 into a new session::

@@ -190,7 +190,9 @@ The misses that remain or are new have two causes:
 The Gray-bus skew of the write pointers of lanes 0 and 3 (1.199 and
 1.148 ns at ss, r13 0.261 ns) comes from hold buffers on three of the four
 bits, put in by the shift-mode hold repair, where the lane and core
-registers share the scan clock::
+registers share the scan clock. That repair works per bit: r13's layout has
+such a buffer on all four bits of lanes 1 to 3, r14's on all four bits of
+lanes 1 and 2 and on bits 0 to 2 of lanes 0 and 3::
 
     u_lane0/wr_gray[1]_reg/Q (sky130_fd_sc_hd__sdfrtp_1)                 0.840
     u_lane0/g_pointer_sync[1].u_wr_sync/hold18341/X (dlygate4sd3_1)      1.257    2.097

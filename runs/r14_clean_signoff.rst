@@ -207,8 +207,25 @@ into a new session::
 
 (trial of ``flow/eco.tcl`` on a copy of this run's final database). Since the
 antenna rounds route incrementally without that error in the route stage's
-own session, the next step is to run the post-route repair there, on
-parasitics extracted in a child session, before decap goes in.
+own session, a second trial ran the repair there: from r14's global-route
+database, detailed routing and the three antenna rounds as in the run (the
+same 105, 12, 1 and 1 antenna nets), extraction in a child session read
+back with ``read_spef``, then ``repair_design`` and setup and hold repair
+inside ``global_route -start_incremental``. Repair was small: 6 slew and 4
+capacitance misses found and 2 cells resized (no buffer on the detoured
+nets), 3 cells resized and 1 buffer removed for setup, and hold buffers
+for the axi_clk misses at ff that the flow's two-corner session reports and
+the sign-off does not (section 3 of run r13's record). After legalization,
+with the wires of 103 touched nets destroyed, ``global_route
+-end_incremental`` crashed::
+
+    trial: 103 nets rerouted
+    Signal 11 received
+
+So neither way of repairing after routing has routed yet. What is left to
+try is to skip the incremental global route and route the touched nets
+from guides written for them alone, and to keep the hold repair off the
+axi_clk paths that only the two-corner session reports.
 
 Not checked here: the hand-off views and the lane-frequency run on this
 layout, and DRC density (the sign-off does not check it).

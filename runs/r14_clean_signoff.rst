@@ -215,7 +215,9 @@ inside ``global_route -start_incremental``. Repair was small: 6 slew and 4
 capacitance misses found and 2 cells resized (no buffer on the detoured
 nets), 3 cells resized and 1 buffer removed for setup, and hold buffers
 for the axi_clk misses at ff that the flow's two-corner session reports and
-the sign-off does not (section 3 of run r13's record). After legalization,
+the sign-off, one corner a session, does not (with both corners loaded the
+generated clock takes the slow delays up to its source at ff too; the
+own checks' document, clock report). After legalization,
 with the wires of 103 touched nets destroyed, ``global_route
 -end_incremental`` crashed::
 

@@ -217,7 +217,7 @@ nets), 3 cells resized and 1 buffer removed for setup, and hold buffers
 for the axi_clk misses at ff that the flow's two-corner session reports and
 the sign-off, one corner a session, does not (with both corners loaded the
 generated clock takes the slow delays up to its source at ff too; the
-own checks' document, clock report). After legalization,
+GimbalRing-SSW Own Checks, section 4). After legalization,
 with the wires of 103 touched nets destroyed, ``global_route
 -end_incremental`` crashed::
 

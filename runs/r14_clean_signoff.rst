@@ -213,8 +213,9 @@ same 105, 12, 1 and 1 antenna nets), extraction in a child session read
 back with ``read_spef``, then ``repair_design`` and setup and hold repair
 inside ``global_route -start_incremental``. Repair was small: 6 slew and 4
 capacitance misses found and 2 cells resized (no buffer on the detoured
-nets), 3 cells resized and 1 buffer removed for setup, and hold buffers
-for the axi_clk misses at ff that the flow's two-corner session reports and
+nets), 3 cells resized and 1 buffer removed for setup, and 7 cells resized
+for 47 hold misses, led by the axi_clk ones at ff that the flow's two-corner
+session reports and
 the sign-off, one corner a session, does not (with both corners loaded the
 generated clock takes the slow delays up to its source at ff too; the
 GimbalRing-SSW Own Checks, section 4). After legalization,

@@ -32,10 +32,11 @@ PDN_INPUTS       := $(BUILD)/floorplan.hash flow/pdn.tcl $(SETTINGS)
 PLACE_INPUTS     := $(BUILD)/pdn.hash flow/place.tcl flow/gray_cluster.tcl $(SETTINGS) constraints/func.sdc
 LATE_SETTINGS    := $(SETTINGS) flow/settings_backend.tcl flow/report.tcl
 SCAN_INPUTS      := $(BUILD)/place.hash flow/scan.tcl $(LATE_SETTINGS)
-CTS_INPUTS       := $(BUILD)/scan.hash flow/cts.tcl flow/cts_shift_taps.tcl $(LATE_SETTINGS) constraints/func.sdc constraints/shift.sdc
+CTS_INPUTS       := $(BUILD)/scan.hash flow/cts.tcl flow/cts_shift_taps.tcl flow/gray_equalize.tcl $(LATE_SETTINGS) constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS     := $(BUILD)/cts.hash flow/route.tcl $(LATE_SETTINGS) constraints/func.sdc
-FINISH_INPUTS    := $(BUILD)/route.hash flow/finish.tcl flow/stream.py $(LATE_SETTINGS)
-ECO_INPUTS       := $(BUILD)/finish.hash flow/eco.tcl flow/stream.py $(LATE_SETTINGS) constraints/func.sdc
+ECO_INPUTS       := $(BUILD)/route.hash flow/eco.tcl flow/gray_equalize.tcl $(LATE_SETTINGS) constraints/func.sdc \
+                    constraints/shift.sdc
+FINISH_INPUTS    := $(BUILD)/eco.hash flow/finish.tcl flow/stream.py $(LATE_SETTINGS)
 
 # Layouts merged into the GDS, and the LEFs that the DEF is read with
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -101,14 +102,16 @@ cts: scan
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),,$(BUILD)/route.odb,$(OPENROAD_ROUTE) flow/route.tcl)
 
-finish: route
+# Repair on the routed database: functional mode, extraction, shift mode,
+# then the report on the result's own parasitics (flow/eco.tcl)
+ECO_RUN = $(foreach step,func shift report,ECO_STEP=$(step) $(OPENROAD_ROUTE) flow/eco.tcl &&) true
+eco: route
+	$(call run_stage,eco,$(ECO_INPUTS),,$(BUILD)/eco.odb,{ $(ECO_RUN); })
+
+finish: eco
 	$(call run_stage,finish,$(FINISH_INPUTS),,$(BUILD)/final.gds,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })
 
-# The ECO writes its database and GDS even when it has nothing to repair
-eco: finish
-	$(call run_stage,eco,$(ECO_INPUTS),,$(BUILD)/eco.gds,{ ECO_STEP=extract $(OPENROAD_ROUTE) flow/eco.tcl && $(OPENROAD_ROUTE) flow/eco.tcl && $(call stream,eco); })
-
-layout: eco
+layout: finish
 
 # ----------------------------------------------------------------------------
 # Landing checks of the flow
@@ -178,11 +181,10 @@ lane-frequency:
 
 SIGNOFF_OUT := build/signoff/gimbalring
 
-# Layout that sign-off and hand-off take, with the stage that makes it. The
-# ECO stage does not yet give a database that routes (run r05), so both take
-# the layout ahead of it (final). signoff/gimbalring.toml names the same files.
+# Layout that sign-off and hand-off take, with the stage that makes it: the
+# filled layout after the ECO. signoff/gimbalring.toml names the same files.
 SIGNOFF_DB    := final
-SIGNOFF_STAGE := $(if $(filter eco,$(SIGNOFF_DB)),eco,finish)
+SIGNOFF_STAGE := finish
 
 # The whole sign-off of the filled and streamed layout, then the own checks
 # on its parasitics. Both always run, and the target fails if either fails.

@@ -57,6 +57,7 @@ if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
     source flow/cts_shift_taps.tcl
     write_timing_table $report_file "Shift mode, before repair" $corners
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
+    source flow/gray_equalize.tcl
     set_placement_padding -masters [lindex $tie_cell 0] -left $conb_padding -right $conb_padding
     detailed_placement
     check_placement -verbose

@@ -1,13 +1,36 @@
 # ============================================================================
 # eco.tcl
-# Timing and slew repair on the routed, filled database
+# Repair on the routed database, in each mode, with incremental routing
 # ============================================================================
+#
+# ECO_STEP=func    route.odb and the route stage's extracted parasitics in,
+#                  eco_func.odb out: slew, capacitance, setup and hold in
+#                  functional mode, placed and globally routed
+# ECO_STEP=shift   eco_func.odb in, eco.odb out: hold in shift mode, equal
+#                  delay cells on the Gray pointer buses, detailed routing,
+#                  antennas, decap
+# ECO_STEP=report  parasitics and functional-mode timing of eco.odb
+#
+# Each repair session starts an incremental global route, repairs,
+# legalizes the new and resized cells with every other cell locked, deletes
+# the wires of each net whose pins changed or moved and ends the incremental
+# global route. Detailed routing runs once, in the shift session, then up to
+# antenna_drt_rounds rounds of diodes. Extraction leaves wires that the
+# detailed router refuses (DRT-1010), so it runs only in the report session,
+# and the shift session times with the route stage's parasitics, which a
+# net routed again keeps from before the functional-mode repair.
 
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/report.tcl
 set build_dir build/flow
 set corners {slow fast}
+# Margins of repair_design on extracted parasitics, which leave only the
+# difference to the sign-off's own extraction
+set eco_slew_margin 10
+set eco_cap_margin  10
+set step $::env(ECO_STEP)
+if {$step ni {func shift report}} { error "eco: unknown ECO_STEP $step" }
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -21,172 +44,217 @@ foreach corner $corners lib [list $lib_slow $lib_fast] {
         read_liberty -corner $corner $view_dir/$master.lib
     }
 }
-read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_wire_estimates $corners
-set_dont_use $dont_use_cells
-
+set input [dict get {func route shift eco_func report eco} $step]
+read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set report_file $build_dir/eco.rpt
 
-set physical_only {}
-foreach master [concat $fill_cells $decap_cells [list $tap_cell]] {
-    if {[[ord::get_db] findMaster $master] ne "NULL"} { lappend physical_only $master }
-}
-file delete $report_file
+set ::clock_tree_built 1
+read_sdc [expr {$step eq "shift" ? "constraints/shift.sdc" : "constraints/func.sdc"}]
+set_wire_estimates $corners
+set_dont_use $dont_use_cells
 
-# Extraction drops the router's patches and leaves wires that the detailed
-# router refuses (DRT-1010), so the parasitics come from a session of their
-# own (ECO_STEP=extract) through a SPEF file
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
-    extract_corners $build_dir/eco_input $corners
-    exit
-}
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_input_$corner.spef
-}
-
-# ----------------------------------------------------------------------------
-# What is left to repair
-# ----------------------------------------------------------------------------
-
-proc worst {delay} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-    if {![llength $paths]} { return 0.0 }
-    return [get_property [lindex $paths 0] slack]
-}
-
-set setup_worst [worst max]
-set hold_worst  [worst min]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses  [sta::max_capacitance_violation_count]
-set antenna_misses [check_antennas]
-set router_markers 0
-if {[file exists $build_dir/route_drc.rpt]} {
-    set router_markers [regexp -all -line {^violation type:} [exec cat $build_dir/route_drc.rpt]]
-}
-
-set report [open $report_file w]
-puts $report [format "%-22s %10.3f" setup_worst_ns $setup_worst]
-puts $report [format "%-22s %10.3f" hold_worst_ns $hold_worst]
-puts $report [format "%-22s %10d" slew_violations $slew_misses]
-puts $report [format "%-22s %10d" cap_violations $cap_misses]
-puts $report [format "%-22s %10d" router_markers $router_markers]
-puts $report [format "%-22s %10d" antenna_violations $antenna_misses]
-close $report
-
-set needed [expr {$setup_worst < 0.0 || $hold_worst < 0.0 || $slew_misses > 0 || $cap_misses > 0 || $router_markers > 0 \
-                  || $antenna_misses > 0}]
-if {!$needed} {
-    set report [open $report_file a]
-    puts $report "\nnothing to repair, database written unchanged"
+proc write_electrical {file title} {
+    set report [open $file a]
+    puts $report [format "%s: %d slew, %d capacitance, %d antenna violations\n" $title \
+                      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas]]
     close $report
-    write_db  $build_dir/eco.odb
-    write_def $build_dir/eco.def
-    write_verilog -remove_cells $physical_only $build_dir/eco.v
+}
+
+if {$step eq "report"} {
+    extract_corners $build_dir/eco $corners
+    write_timing_table $report_file "After the ECO, functional mode, extracted parasitics" $corners
+    write_electrical $report_file "After the ECO"
+    write_checks $report_file
     exit
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Procedures of both repair sessions
 # ----------------------------------------------------------------------------
 
-# Fill and decap make way for the new cells and come back at the end
-set start {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $fill_cells || $master in $decap_cells} {
-        odb::dbInst_destroy $inst
-        continue
+# Master, location and nets of every cell except decap and fill
+proc snapshot {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
     }
-    dict set start [$inst getName] [list $master [$inst getLocation]]
+    return $state
+}
+
+proc count_diodes {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::antenna_cell} { incr count }
+    }
+    return $count
+}
+
+# Detailed routing of the whole block from its guides. Routing only the
+# changed nets on the routed database failed in two ways on r14's layout: a
+# new session's router stopped with DRT-1231 (a pin without an access point)
+# on untouched reset pins of u_filter1 (coef[349]_reg and coef[404]_reg,
+# sdfrtp_1 RESET_B), and once those nets had lost their wires too, it left
+# 2,419 markers (shorts and spacing on met1 to met3) unchanged through 64
+# iterations, with the total wire length unchanged. So every signal net loses
+# its wires and keeps its guides, and the router routes them all again.
+proc route_detailed {options} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "eco: $cleared nets lose their wires, all routed from their guides"
+    detailed_route {*}$options
+    return $cleared
+}
+
+# Legalizes what repair changed and routes it globally. Returns the number
+# of nets that lost their wires.
+proc legalize {start tag} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} continue
+        if {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters [lindex $::tie_cell 0] -left $::conb_padding -right $::conb_padding
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # A cell that is new, resized, moved or joined to other nets gives its
+    # nets new wires
+    set now [snapshot]
+    set touched {}
+    set changed 0
+    dict for {name state} $now {
+        if {[dict exists $start $name] && [dict get $start $name] eq $state} continue
+        incr changed
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/eco_${tag}_congestion.rpt
+    set report [open $::report_file a]
+    puts $report [format "%s: %d cells new or changed, %d nets lose their wires\n" $tag $changed [dict size $touched]]
+    close $report
+    return [dict size $touched]
+}
+
+# Detailed routing of the whole block, then the antenna rounds, each of
+# which routes only the nets that its diodes changed, in the same session
+proc route_and_repair_antennas {} {
+    set options [list -output_drc $::build_dir/eco_drc.rpt -output_maze $::build_dir/eco_maze.log \
+        -drc_report_iter_step 5 -verbose 1]
+    set cleared [route_detailed $options]
+    set antennas [check_antennas]
+    set first $antennas
+    set rounds 0
+    while {$antennas > 0 && $rounds < $::antenna_drt_rounds} {
+        incr rounds
+        set diodes [count_diodes]
+        repair_antennas $::antenna_cell -iterations 1 -ratio_margin $::antenna_drt_margin
+        if {[count_diodes] == $diodes} break
+        detailed_route {*}$options
+        set antennas [check_antennas]
+    }
+    set markers 0
+    if {[file exists $::build_dir/eco_drc.rpt]} {
+        set markers [regexp -all -line {^violation type:} [exec cat $::build_dir/eco_drc.rpt]]
+    }
+    set report [open $::report_file a]
+    puts $report [format "detailed routing: %d nets routed from their guides, %d antenna nets, %d after %d rounds, %d router markers\n" \
+                      $cleared $first $antennas $rounds $markers]
+    close $report
+}
+
+# Decap and fill make way for the new cells; decap comes back at the end
+proc remove_decap {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $::fill_cells || $master in $::decap_cells} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------------
+
+if {$step eq "func"} {
+    file delete $report_file
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/route_$corner.spef
+    }
+    write_timing_table $report_file "Routed, functional mode, the route stage's extracted parasitics" $corners
+    write_electrical $report_file "Routed"
+
+    # With both corners in one session the fast corner takes the slow
+    # corner's latency up to the divider's gate, so axi_clk captures late and
+    # hold from core_clk into axi_clk reads up to 0.63 ns short here while the
+    # sign-off, one corner at a time, passes it (r14: +0.074 ns at ff). Repair
+    # here does not chase those paths; the sign-off still times them.
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+
+    set removed [remove_decap]
+    set start [snapshot]
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct -verbose
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
+    legalize $start func
+    write_db $build_dir/eco_func.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/route_$corner.spef
+}
+write_timing_table $report_file "After the functional-mode repair, shift mode, the route stage's parasitics" $corners
+
+set start [snapshot]
 global_route -start_incremental
-
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
+source flow/gray_equalize.tcl
+legalize $start shift
+route_and_repair_antennas
 
-# Only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name]} continue
-    if {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -masters [lindex $tie_cell 0] -left $conb_padding -right $conb_padding
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets on every new, resized or moved cell lose their wires and are routed
-# again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion.rpt
-
-detailed_route \
-    -output_drc $build_dir/eco_drc.rpt \
-    -verbose 1
-# Fill and decap are out, so the diodes find room beside their gates. On
-# routed wires the repair takes one pass a round.
-for {set round 1} {$round <= 3} {incr round} {
-    if {[check_antennas] == 0} break
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_ratio_margin
-    detailed_route \
-        -output_drc $build_dir/eco_drc.rpt \
-        -verbose 1
-}
-
-# Decap after routing can break spacing to the new wires, so only plain
-# fill goes back
-filler_placement -prefix FILLER_ $fill_cells
+set_placement_padding -masters [lindex $tie_cell 0] -left 0 -right 0
+filler_placement -prefix DECAP_ [concat $decap_cells [lrange $fill_cells end-1 end]]
 add_global_connection -net $power_net  -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
 check_placement -verbose
-
-write_db  $build_dir/eco.odb
-write_def $build_dir/eco.def
-write_verilog -remove_cells $physical_only $build_dir/eco.v
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-set markers 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-    set markers [regexp -all -line {^violation type:} [exec cat $build_dir/eco_drc.rpt]]
-}
-set antennas [check_antennas]
-set report [open $report_file a]
-puts $report [format "\n%-22s %10d" nets_rerouted [dict size $touched]]
-puts $report [format "%-22s %10d" router_markers_after $markers]
-puts $report [format "%-22s %10d" antenna_violations $antennas]
-close $report
-
-extract_corners $build_dir/eco $corners
-write_timing_table $report_file "After the ECO, extracted parasitics" $corners
+write_db $build_dir/eco.odb

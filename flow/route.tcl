@@ -34,11 +34,6 @@ file delete $report_file
 # Global routing
 # ----------------------------------------------------------------------------
 
-# The stock reductions for a flat block with SRAMs (0.45, 0.35, 0.1, 0.1)
-# left the channel beside u_rerr0 and the band below it over capacity after
-# 50 passes, and the router then dropped the trunk rule net by net, so met1
-# and met2 keep more of their tracks here.
-set route_adjustment {met1 0.30 met2 0.25 met3 0.05 met4 0.05}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -73,6 +73,12 @@ set detail_padding   0
 
 # Capacity held back per layer from the global router, met1 to met4
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+# Capacity held back in the route stage and the ECO. The stock reductions
+# for a flat block with SRAMs (0.45, 0.35, 0.1, 0.1) left the channel beside
+# u_rerr0 and the band below it over capacity after 50 passes, and the
+# router then dropped the trunk rule net by net, so met1 and met2 keep more
+# of their tracks there.
+set route_adjustment {met1 0.30 met2 0.25 met3 0.05 met4 0.05}
 set antenna_cell     sky130_fd_sc_hd__diode_2
 set antenna_iterations   5
 set antenna_ratio_margin 30

@@ -299,10 +299,11 @@ port of the block has a path through a macro.
 =================
 
 ``make handoff`` writes the views to ``build/handoff/`` from the database that
-the sign-off takes. Today this is the layout ahead of the ECO
-(``build/flow/final.odb``), because the ECO stage does not yet route. The
-Makefile variable ``SIGNOFF_DB`` selects it for the hand-off and the own
-checks, and the sign-off configuration names the same files. The views are
+the sign-off takes: the filled layout after the ECO stage
+(``build/flow/final.odb``). Release 1.0 (run r11) took the layout ahead of
+the ECO, which did not route then. The Makefile variable ``SIGNOFF_DB``
+selects the database for the hand-off and the own checks, and the sign-off
+configuration names the same files. The views are
 listed in the following table. None of them is committed.
 
 ================================  ====================================================================

@@ -101,7 +101,7 @@ proc count_diodes {} {
 # on untouched reset pins of u_filter1 (coef[349]_reg and coef[404]_reg,
 # sdfrtp_1 RESET_B), and once those nets had lost their wires too, it left
 # 2,419 markers (shorts and spacing on met1 to met3) unchanged through 64
-# iterations, with the total wire length unchanged. So every signal net loses
+# iterations, with the total wire length within 20 um of before. So every signal net loses
 # its wires and keeps its guides, and the router routes them all again.
 proc route_detailed {options} {
     set cleared 0

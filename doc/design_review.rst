@@ -372,3 +372,40 @@ the cases in the following table. Run r14 is the first to carry their fixes.
      - Minor
      - Repair keeps 50% slew and 30% capacitance margin.
      - Sign-off electrical check in run r14
+
+6 Cases Found in Run r14
+========================
+
+Run r14 and the trials on its databases (run r15's record, section 1) raised
+the cases in the following table. Run r15 is the first to carry their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - Small misses were left on the routed layout (setup -0.324 ns at ss on
+       one SRAM read path, shift-mode hold -0.060 ns at ff, one antenna
+       net), and the ECO stage that should repair them stopped in detailed
+       routing: DRT-1231 on untouched reset pins, and once those nets lost
+       their wires too, 2,419 markers that 64 iterations did not remove.
+     - Serious
+     - The ECO repairs the routed database in functional mode and then in
+       shift mode, legalizes only new and resized cells, and routes the
+       whole block again from its guides, followed by antenna rounds and
+       decap. Fill, sign-off and hand-off take its database.
+     - Sign-off slack and antenna checks in run r15
+   * - R32
+     - Shift-mode hold repair, which times the Gray pointers and their
+       first synchronizer stage under one test clock, put a 1.26 ns delay
+       cell on three bits of two write pointers and none on the fourth,
+       giving 1.2 ns of bit-to-bit skew in functional mode.
+     - Serious
+     - After each shift-mode hold repair every bit of a pointer bus gets the
+       delay cells of its slowest bit (``flow/gray_equalize.tcl``).
+     - Gray-bus report in run r15

@@ -325,7 +325,12 @@ the fast timing model takes the slow clock-to-output. The SPEF is extracted with
 the kit's rules for the corner (maximum RC at ss, nominal at tt, minimum at
 ff) and the kit's via resistances, as the sign-off extracts. The SDC files are
 written by the timer after reading the constraints on the routed layout, so
-they need none of the flow's scripts. Their port delays refer to the register
+they need none of the flow's scripts. The timer reads them without the
+inputs' driving cell (``sky130_fd_sc_hd__buf_4``), because the timing model
+would otherwise count that cell's delay into every arc from an input port;
+each SDC view carries the ``set_driving_cell`` line again at its end. The
+views of release 1.0 (run r11) were written with the driving cell in the
+models. Their port delays refer to the register
 nearest the mean clock arrival (``-reference_pin``), as the block was timed.
 
 The views are made by the command and commit given in the following table.

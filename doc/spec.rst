@@ -861,6 +861,10 @@ pointer). With at most 8.0 + 1.0 = 9.0 ns from a change to its slowest bit, a
 change has fully arrived 3.5 ns before the next one can start, so a sampling
 edge sees at most one bit in transition and reads the old or the new code. The
 synchronizers sit with their buffer at the lane, which keeps each bus short.
+In shift mode one test clock times a pointer and its first synchronizer stage
+as one domain, so hold repair there may put delay cells on a pointer's bits;
+after each such repair (clock-tree stage and ECO) every bit of the bus gets
+the delay cells of its slowest bit, so that the bits stay alike.
 
 7.7 SRAM Read Window
 --------------------

@@ -54,13 +54,41 @@ read_spef $spef
 # needs the parasitics, so the constraints are read after them. Each mode's
 # file is written as the timer holds it, so that it needs neither the
 # sign-off's SDC procedures nor the flow's variables.
+#
+# write_timing_model counts the input ports' driving cell into every arc
+# from them (about 25 ps in the sign-off's notes), so the constraints are
+# read without set_driving_cell, and each SDC view gets those lines back
+# after the timer has written it.
+proc read_text {path} {
+    set file [open $path r]
+    set text [read $file]
+    close $file
+    return $text
+}
+set sdc_text [read_text constraints/$mode.sdc]
+set drive_lines [regexp -all -inline -line {^set_driving_cell .*$} $sdc_text]
+if {![llength $drive_lines]} { error "constraints/$mode.sdc has no set_driving_cell" }
+regsub -all -line {^set_driving_cell .*$} $sdc_text {} sdc_text
+set session_sdc $handoff_dir/session_${corner}_$mode.sdc
+set file [open $session_sdc w]
+puts -nonewline $file $sdc_text
+close $file
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $session_sdc
+file delete $session_sdc
+
+proc write_sdc_view {path} {
+    write_sdc -no_timestamp $path
+    set file [open $path a]
+    puts $file "\n# Input drive of the block's constraints, which the timing models leave out"
+    foreach line $::drive_lines { puts $file $line }
+    close $file
+}
 
 # A session holds one mode's constraints, so the shift constraints are
 # written by a session of their own on the typical parasitics (MODE=shift)
 if {$mode eq "shift"} {
-    write_sdc -no_timestamp $handoff_dir/gimbalring_shift.sdc
+    write_sdc_view $handoff_dir/gimbalring_shift.sdc
     exit
 }
 
@@ -73,12 +101,6 @@ write_timing_model -library_name gimbalring_$corner -cell_name gimbalring $model
 
 # The model is written with the typical nominal conditions at every corner,
 # so the cell library's own are copied into it
-proc read_text {path} {
-    set file [open $path r]
-    set text [read $file]
-    close $file
-    return $text
-}
 set kit_text   [read_text $liberty]
 set model_text [read_text $model]
 foreach key {nom_process nom_temperature nom_voltage} {
@@ -99,7 +121,7 @@ if {$corner ne "tt_025C_1v80"} {
     exit
 }
 
-write_sdc -no_timestamp $handoff_dir/gimbalring_func.sdc
+write_sdc_view $handoff_dir/gimbalring_func.sdc
 write_abstract_lef -bloat_occupied_layers $handoff_dir/gimbalring.lef
 
 # Fill, decap and taps have no function, so the netlist leaves them out

@@ -25,10 +25,12 @@ source flow/settings_backend.tcl
 source flow/report.tcl
 set build_dir build/flow
 set corners {slow fast}
-# Margins of repair_design on extracted parasitics, which leave only the
-# difference to the sign-off's own extraction
-set eco_slew_margin 10
-set eco_cap_margin  10
+# Margins of repair_design on extracted parasitics. The whole-block routing
+# after the repair lengthens some nets: with 10% for both, r14's layout came
+# out with 41 slew pins (38 at 1.56 ns) and 3 SRAM outputs over their limits
+# at ss; with 20% and 30%, 3 and 2 (runs r15, trials B and C).
+set eco_slew_margin 20
+set eco_cap_margin  30
 set step $::env(ECO_STEP)
 if {$step ni {func shift report}} { error "eco: unknown ECO_STEP $step" }
 

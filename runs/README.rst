@@ -24,6 +24,7 @@ r11  release, clean build       sign-off        -2.846    -343.8    -0.046     1
 r12  fitted RC, tree trials     clock tree      -0.625    -3.2      --         not run      --   --
 r13  fitted RC, rebuilt tree    sign-off        +0.294    0.000     +0.055     0            0    825,270
 r14  leaf buffers, antennas     sign-off        -0.324    -0.324    -0.060     0            0    873,929
+r15  ECO in both modes          sign-off        +0.331    0.000     +0.097     0            0    876,586
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
 The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
@@ -32,7 +33,8 @@ The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
 ``r07_clean_signoff.rst``, ``r08_critical_nets_trial.rst``,
 ``r09_bands_trial.rst``, ``r10_south_row_trials.rst``,
 ``r11_release_signoff.rst``, ``r12_fitted_rc_trials.rst``,
-``r13_clean_signoff.rst`` and ``r14_clean_signoff.rst``. The r04 timing
+``r13_clean_signoff.rst``, ``r14_clean_signoff.rst`` and
+``r15_eco_signoff.rst``. The r04 timing
 is that of the global-route repair, and its DRC column is the detailed router's own marker count. The r05 figures
 come from the sign-off command, with its own extraction, at ss_100C_1v60 for
 setup and ff_n40C_1v95 for hold, and its DRC column from the kit's deck. r06
@@ -70,3 +72,11 @@ The r14 figures come from the sign-off command as for r13, with hold the
 worst of both modes (shift, ff_n40C_1v95). It ran once from an empty build
 folder. Its record also holds the tree and antenna trials on r13's databases
 that led to it.
+
+The r15 figures come from the sign-off command as for r14, with hold the
+worst of both modes (func and shift, ff_n40C_1v95). Its stages up to routing ran in a fresh
+clone of commit 7c395bf with an empty build folder; the clone was then moved
+on to commit f922689, whose changes leave the inputs of those stages as they
+were, and ``make signoff SIGNOFF_FLAGS=--record`` ran the ECO, fill and the
+sign-off (record, section 2). Its record also holds the ECO trials on r14's
+routed database that led to it.

@@ -41,8 +41,9 @@ elastic-buffer error in this run.
 
 The results are given in the following table. The first two rows were run at
 commit ``d0f7c2e``, on the RTL and on the final netlist of run r07. The last
-row is the final netlist of run r11 (commit ``fef57a8``, the release run),
-whose RTL has the divider as a clock gate (review R16). The gate lets axi_clk
+row but one is the final netlist of run r11 (commit ``fef57a8``, the release
+run), whose RTL has the divider as a clock gate (review R16). The last row
+is the final netlist of run r15 (commit ``f922689``), after the ECO. The gate lets axi_clk
 rise with core_clk rather than a few simulation steps after it, which moves
 the turnaround by one core cycle against r07.
 
@@ -52,6 +53,7 @@ Design                           Build (s)   Run (s)   turnaround_cycles  eb_err
 RTL at ``d0f7c2e``               40          1         53                 0          PASS
 Final netlist of r07             159         31        53                 0          PASS
 Final netlist of r11             191         30        54                 0          PASS
+Final netlist of r15             168         25        54                 0          PASS
 ===============================  ==========  ========  =================  =========  ======
 
 The bench's lines of the r11 netlist run::

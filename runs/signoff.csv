@@ -8,16 +8,16 @@ gimbalring,bench_packets,120
 gimbalring,bench_te_identical0,39
 gimbalring,bench_te_identical1,39
 gimbalring,bench_turnaround_cycles,54
-gimbalring,cell_area_um2,873929
+gimbalring,cell_area_um2,876586
 gimbalring,core_area_um2,5.02607e+06
 gimbalring,die_area_um2,5.14679e+06
 gimbalring,excepted_endpoints,588
 gimbalring,exceptions,13
-gimbalring,hold_slack_ns,-0.060016
+gimbalring,hold_slack_ns,0.097199
 gimbalring,max_delays_ns,8
 gimbalring,period_ns,12.5
-gimbalring,power_mw,151.718
-gimbalring,setup_slack_ns,-0.324283
+gimbalring,power_mw,151.77
+gimbalring,setup_slack_ns,0.331161
 gimbalring,synth_cells,96453
 gimbalring,timed_endpoints,53695
-gimbalring,wire_length_um,4.83876e+06
+gimbalring,wire_length_um,4.83506e+06

@@ -6,19 +6,24 @@
 # ECO_STEP=func    route.odb and the route stage's extracted parasitics in,
 #                  eco_func.odb out: slew, capacitance, setup and hold in
 #                  functional mode, placed and globally routed
-# ECO_STEP=shift   eco_func.odb in, eco.odb out: hold in shift mode, equal
-#                  delay cells on the Gray pointer buses, detailed routing,
-#                  antennas, decap
+# ECO_STEP=shift   eco_func.odb in, eco_shift.odb out: hold in shift mode,
+#                  equal delay cells on the Gray pointer buses, detailed
+#                  routing, antennas, decap
+# ECO_STEP=extract parasitics of eco_shift.odb and its electrical misses
+# ECO_STEP=second  eco_shift.odb and its parasitics in, eco.odb out: slew
+#                  and capacitance again on the ECO's own routing, routed,
+#                  or the database unchanged where nothing is over
 # ECO_STEP=report  parasitics and functional-mode timing of eco.odb
 #
 # Each repair session starts an incremental global route, repairs,
 # legalizes the new and resized cells with every other cell locked, deletes
 # the wires of each net whose pins changed or moved and ends the incremental
-# global route. Detailed routing runs once, in the shift session, then up to
-# antenna_drt_rounds rounds of diodes. Extraction leaves wires that the
-# detailed router refuses (DRT-1010), so it runs only in the report session,
-# and the shift session times with the route stage's parasitics, which a
-# net routed again keeps from before the functional-mode repair.
+# global route. Detailed routing runs in the shift session, then up to
+# antenna_drt_rounds rounds of diodes, and again in the second round when
+# that has anything to repair. Extraction leaves wires that the detailed
+# router refuses (DRT-1010), so it runs in sessions of its own, and the
+# shift session times with the route stage's parasitics, which a net routed
+# again keeps from before the functional-mode repair.
 
 source flow/settings.tcl
 source flow/settings_backend.tcl
@@ -32,7 +37,7 @@ set corners {slow fast}
 set eco_slew_margin 20
 set eco_cap_margin  30
 set step $::env(ECO_STEP)
-if {$step ni {func shift report}} { error "eco: unknown ECO_STEP $step" }
+if {$step ni {func shift extract second report}} { error "eco: unknown ECO_STEP $step" }
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -46,7 +51,7 @@ foreach corner $corners lib [list $lib_slow $lib_fast] {
         read_liberty -corner $corner $view_dir/$master.lib
     }
 }
-set input [dict get {func route shift eco_func report eco} $step]
+set input [dict get {func route shift eco_func extract eco_shift second eco_shift report eco} $step]
 read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set report_file $build_dir/eco.rpt
@@ -61,6 +66,16 @@ proc write_electrical {file title} {
     puts $report [format "%s: %d slew, %d capacitance, %d antenna violations\n" $title \
                       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [check_antennas]]
     close $report
+}
+
+if {$step eq "extract"} {
+    extract_corners $build_dir/eco_shift $corners
+    write_timing_table $report_file "After the first routing, functional mode, extracted parasitics" $corners
+    write_electrical $report_file "After the first routing"
+    set misses [open $build_dir/eco_shift.misses w]
+    puts $misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    close $misses
+    exit
 }
 
 if {$step eq "report"} {
@@ -164,8 +179,9 @@ proc legalize {start tag} {
 
 # Detailed routing of the whole block, then the antenna rounds, each of
 # which routes only the nets that its diodes changed, in the same session
-proc route_and_repair_antennas {} {
-    set options [list -output_drc $::build_dir/eco_drc.rpt -output_maze $::build_dir/eco_maze.log \
+proc route_and_repair_antennas {tag} {
+    set drc_report $::build_dir/eco_${tag}_drc.rpt
+    set options [list -output_drc $drc_report -output_maze $::build_dir/eco_${tag}_maze.log \
         -drc_report_iter_step 5 -verbose 1]
     set cleared [route_detailed $options]
     set antennas [check_antennas]
@@ -180,11 +196,11 @@ proc route_and_repair_antennas {} {
         set antennas [check_antennas]
     }
     set markers 0
-    if {[file exists $::build_dir/eco_drc.rpt]} {
-        set markers [regexp -all -line {^violation type:} [exec cat $::build_dir/eco_drc.rpt]]
+    if {[file exists $drc_report]} {
+        set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
     }
     set report [open $::report_file a]
-    puts $report [format "detailed routing: %d nets routed from their guides, %d antenna nets, %d after %d rounds, %d router markers\n" \
+    puts $report [format "$tag, detailed routing: %d nets routed from their guides, %d antenna nets, %d after %d rounds, %d router markers\n" \
                       $cleared $first $antennas $rounds $markers]
     close $report
 }
@@ -200,6 +216,15 @@ proc remove_decap {} {
         }
     }
     return $removed
+}
+
+proc insert_decap {} {
+    set_placement_padding -masters [lindex $::tie_cell 0] -left 0 -right 0
+    filler_placement -prefix DECAP_ [concat $::decap_cells [lrange $::fill_cells end-1 end]]
+    add_global_connection -net $::power_net  -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+    add_global_connection -net $::ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+    global_connect
+    check_placement -verbose
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -238,6 +263,38 @@ if {$step eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
+# Second round on the ECO's own routing
+# ----------------------------------------------------------------------------
+
+# The whole-block routing after the repair lengthens some nets, so slew and
+# capacitance are repaired once more on the extracted parasitics of that
+# routing, which is then routed again
+if {$step eq "second"} {
+    set misses [string trim [exec cat $build_dir/eco_shift.misses]]
+    if {![string is integer -strict $misses]} { error "eco: no miss count from the extract step" }
+    set report [open $report_file a]
+    puts $report "second round: $misses slew and capacitance misses on the first routing\n"
+    close $report
+    if {$misses == 0} {
+        write_db $build_dir/eco.odb
+        exit
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/eco_shift_$corner.spef
+    }
+    remove_decap
+    set start [snapshot]
+    global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    legalize $start second
+    route_and_repair_antennas second
+
+    insert_decap
+    write_db $build_dir/eco.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
 # Shift mode
 # ----------------------------------------------------------------------------
 
@@ -251,12 +308,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
 source flow/gray_equalize.tcl
 legalize $start shift
-route_and_repair_antennas
+route_and_repair_antennas shift
 
-set_placement_padding -masters [lindex $tie_cell 0] -left 0 -right 0
-filler_placement -prefix DECAP_ [concat $decap_cells [lrange $fill_cells end-1 end]]
-add_global_connection -net $power_net  -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-global_connect
-check_placement -verbose
-write_db $build_dir/eco.odb
+insert_decap
+write_db $build_dir/eco_shift.odb

@@ -4,6 +4,7 @@
     "rtl/cdc_sync.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/phase_clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_div2.sv",
     "rtl/sram_512x32.sv",

@@ -18,11 +18,22 @@ set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
 # ----------------------------------------------------------------------------
 
 # The divider's clock gate passes every second high phase of core_clk, so
-# axi_clk is high from a core_clk rising edge to the next falling edge
+# axi_clk is high from a core_clk rising edge to the next falling edge. The
+# register port's phase gates sit on core_clk and pass the same high phases,
+# so axi_clk is generated on their outputs too, as one clock.
+set phase_gates {u_regs/u_*_gate/u_gate/u_icg u_regs/g_cfg_gate*/u_gate/u_icg}
 create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} \
-    [get_pins u_clock_div2/u_gate/u_icg/GCLK]
+    [get_pins [concat u_clock_div2/u_gate/u_icg/GCLK [lmap gate $phase_gates {string cat $gate /GCLK}]]]
 set_clock_uncertainty -setup 0.750 [get_clocks axi_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks axi_clk]
+
+# A phase gate's enable is ANDed with axi_phase in front of the latch, and
+# axi_phase is low at every core_clk edge but the one that starts an axi_clk
+# pulse. An enable launched by axi_clk therefore has the whole axi_clk
+# period, and its hold check stays at the launching edge.
+set phase_gate_enables [get_pins [lmap gate $phase_gates {string cat $gate /GATE}]]
+set_multicycle_path -setup 2 -from [get_clocks axi_clk] -to $phase_gate_enables
+set_multicycle_path -hold  1 -from [get_clocks axi_clk] -to $phase_gate_enables
 
 # ----------------------------------------------------------------------------
 # rclk0 to rclk3

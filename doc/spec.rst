@@ -78,6 +78,15 @@ core_clk. The ``axi_phase`` output is the enable register itself, high in the
 core_clk cycle that ends on an axi_clk rising edge, so an AXI master on
 core_clk can use it as its enable.
 
+The register port's gated groups (write address, write data, read address and
+the eleven configuration groups) are not gated on axi_clk, which would put a
+second gate behind the divider's. Each has a ``phase_clock_gate`` on core_clk
+whose enable is the group's enable ANDed with ``axi_phase``, so it passes
+exactly the core_clk high phases that form axi_clk pulses. axi_clk is generated
+with the same edges on the output of each of these 14 gates, and an enable
+launched by axi_clk into them is timed over the whole axi_clk period
+(multicycle 2 for setup, 1 for hold).
+
 The enable toggles only while a two-flop synchronized copy of ``rst_core_n`` is
 high, and the gate's latch holds it through each high phase. A core reset
 therefore never shortens a pulse, and axi_clk is low from the fourth core_clk
@@ -798,12 +807,12 @@ its own and made the end lanes' lines the latest core_clk sinks.
 
 axi_clk is the branch behind the divider's clock gate (section 2.1). That gate
 sits on the core_clk tree like any other gate and is sized and trimmed with
-the others. The register port's axi_clk gates hang straight on its output,
-where they arrive with the root of the free axi_clk registers' tree, so the
-registers behind them pass two gates. The axi_clk tree is measured from the
-core_clk port through the divider's gate, so the 2:1 crossing sees the same
-0.6 ns skew. Each rclk tree is local to its lane group and starts at the lane's
-clock mux.
+the others. The register port's gated axi_clk groups hang on the core_clk
+tree through phase gates of their own (section 2.1), which are sized and
+trimmed like every other gate, so no axi_clk register passes two gates. The
+axi_clk tree is measured from the core_clk port through the divider's gate,
+so the 2:1 crossing sees the same 0.6 ns skew. Each rclk tree is local to its
+lane group and starts at the lane's clock mux.
 
 In shift mode each clock mux selects the test clock. Fed from the
 ``core_clk`` port, the lane registers would arrive ahead of the core_clk

@@ -980,6 +980,7 @@ module gimbalring #(
         .axi_rst_n          (axi_rst_n),
         .core_clk           (core_clk),
         .core_rst_n         (core_rst_n),
+        .axi_phase          (axi_phase),
         .scan_en            (scan_en),
         .s_axi_awaddr       (s_axi_awaddr),
         .s_axi_awvalid      (s_axi_awvalid),

@@ -7,6 +7,7 @@ module gimbalring_regs (
     input  logic        axi_clk,
     input  logic        axi_rst_n,
     input  logic        core_clk,
+    input  logic        axi_phase,
     // Clears the AXI port enable asynchronously and resets the core-side
     // state that the axi domain samples synchronously
     /* verilator lint_off SYNCASYNCNET */
@@ -209,8 +210,13 @@ module gimbalring_regs (
         end
     end
 
-    clock_gate u_aw_gate (
-        .clk       (axi_clk),
+    // The holding and configuration gates sit on core_clk and open only in
+    // the cycle that ends on an axi_clk rising edge. Their registers see
+    // exactly axi_clk's edges, behind one gate rather than the divider's and
+    // their own.
+    phase_clock_gate u_aw_gate (
+        .clk       (core_clk),
+        .phase     (axi_phase),
         .enable    (aw_take),
         .scan_en   (scan_en),
         .gated_clk (aw_clk)
@@ -224,8 +230,9 @@ module gimbalring_regs (
         end
     end
 
-    clock_gate u_w_gate (
-        .clk       (axi_clk),
+    phase_clock_gate u_w_gate (
+        .clk       (core_clk),
+        .phase     (axi_phase),
         .enable    (w_take),
         .scan_en   (scan_en),
         .gated_clk (w_clk)
@@ -266,8 +273,9 @@ module gimbalring_regs (
         end
     end
 
-    clock_gate u_ar_gate (
-        .clk       (axi_clk),
+    phase_clock_gate u_ar_gate (
+        .clk       (core_clk),
+        .phase     (axi_phase),
         .enable    (ar_take),
         .scan_en   (scan_en),
         .gated_clk (ar_clk)
@@ -468,8 +476,9 @@ module gimbalring_regs (
     assign cfg_load = (op_start_write & ~dec_sram) ? dec_config : '0;
 
     for (genvar g = 0; g < CFG_GROUPS; g++) begin : g_cfg_gate
-        clock_gate u_cfg_gate (
-            .clk       (axi_clk),
+        phase_clock_gate u_cfg_gate (
+            .clk       (core_clk),
+            .phase     (axi_phase),
             .enable    (cfg_load[g]),
             .scan_en   (scan_en),
             .gated_clk (cfg_clk[g])

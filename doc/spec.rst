@@ -435,8 +435,14 @@ access in the grant cycle and, for a read, returns the data two cycles later.
 The six macros are the PDK's OpenRAM 1rw1r memories, used through port 0 only.
 Each sits behind a wrapper with one cycle of read latency (address at rising
 edge k, data valid after edge k+1). Port 1 is deselected (``csb1`` high) with
-its address tied low. Its clock follows port 0's, so that no macro clock pin is
-left unclocked in timing. The memories are listed in the following table.
+its address tied low and its clock ``clk1`` tied high. In the macro's netlist,
+port 1's ``control_logic_r`` registers ``csb1`` in ``ctrl_dffs`` on
+``clk_buf``, the buffered ``clk1``, and drives the word-line enable ``wl_en1``
+from ``gated_clk_bar``, the AND of the inverted clock ``clk_bar`` and the
+registered select ``cs``. A clock held low would leave ``wl_en1`` to the
+power-up state of that register, while a clock held high keeps ``clk_bar`` low
+and so holds ``wl_en1`` and the sense enable ``s_en1`` off whatever ``cs`` is.
+The memories are listed in the following table.
 
 ==========================  ==================================  ================  ======================
 Instance                    Macro                               Size (um)         Contents
@@ -693,17 +699,18 @@ Centre gap      453.04  ``csb1`` and ``addr1[6:2]`` of two 512x32   40 (36 ports
 
 Since no net crosses the row, the gaps are far wider than their nets need. A
 tie gap holds no cells and serves the met3 pins on both of its sides. Each
-wrapper ties its port 1 with one tie-high net (``csb1``) and one tie-low net
-(``addr1``), which also reaches the ``addr1`` pins on the top edge and in the
-strip below the macro. The rows of a port-0 channel take the clock and repair
-buffers of its two macros' pins and the 11 port buffers of the write path, and
-those of an end channel the clock and repair buffers of one macro.
+wrapper ties its port 1 with one tie-high net (``csb1`` and ``clk1``) and one
+tie-low net (``addr1``). They also reach ``clk1`` and the ``addr1`` pins in the
+strip below the macro, and the tie-low net reaches the ``addr1`` pins on the top
+edge. The rows of a port-0 channel take the clock and repair buffers of its two
+macros' pins and the 11 port buffers of the write path, and those of an end
+channel the clock and repair buffers of one macro.
 
 The strip below a 512x32 macro (8.08 um) has about 23 met1 and 11 met3 tracks,
 and that below a 256x32 macro (6.42 um) about 18 and 9, with no rails because
-it has no rows. It carries port 1's clock and the tie of its address pins on
-that edge. Global routing with no overflow at any macro, in the new
-floorplan's routed run, is the check on these figures.
+it has no rows. It carries the ties of port 1's clock and address pins on that
+edge. Global routing with no overflow at any macro, in the new floorplan's
+routed run, is the check on these figures.
 
 7.3 Elastic Buffer Depth
 ------------------------

@@ -21,7 +21,33 @@ read_db $build_dir/pdn.odb
 # ----------------------------------------------------------------------------
 
 read_sdc constraints/$mode.sdc
-if {![check_setup -verbose]} {
+
+# check_setup counts a clock pin held by a tie cell as unclocked. The SRAMs'
+# port-1 clocks are tied high on purpose, so those pins alone are taken out
+# of its findings, and only while they read constant 1.
+sta::redirect_string_begin
+set setup_clean [check_setup -verbose]
+set findings [sta::redirect_string_end]
+puts -nonewline $findings
+set unexpected {}
+set tied 0
+set listing ""
+foreach line [split $findings \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+        set listing unclocked
+    } elseif {[regexp {^Warning:} $line]} {
+        set listing other
+        lappend unexpected $line
+    } elseif {$listing eq "unclocked" && [regexp {^\s+(\S+/u_macro/clk1)$} $line -> name]
+              && [sta::pin_sim_logic_value [get_pins $name]] eq "1"} {
+        puts "ci: $name is tied high"
+        incr tied
+    } else {
+        lappend unexpected $line
+    }
+}
+if {!$setup_clean && ([llength $unexpected] || !$tied)} {
     error "check_setup reports unconstrained or unclocked objects in $mode mode"
 }
 

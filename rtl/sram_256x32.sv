@@ -13,8 +13,9 @@ module sram_256x32 (
     output logic [31:0] read_data
 );
 
-    // Port 1 is unused and deselected. Its clock follows port 0 so that no
-    // macro pin is left unclocked in timing, and its address is tied low.
+    // Port 1 is unused. Its clock is tied high with csb1, because the macro
+    // enables port 1's word line while clk1 is low and registers csb1 only
+    // on a clk1 edge. High, the clock holds that enable off from power-up.
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (clk),
         .csb0   (~select),
@@ -23,7 +24,7 @@ module sram_256x32 (
         .addr0  (address),
         .din0   (write_data),
         .dout0  (read_data),
-        .clk1   (clk),
+        .clk1   (1'b1),
         .csb1   (1'b1),
         .addr1  ('0),
         .dout1  ()

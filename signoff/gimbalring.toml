@@ -16,17 +16,6 @@ odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
-# Testbench
-# ----------------------------------------------------------------------------
-
-# The sign-off takes at most twelve runs of the design's bench, so the run
-# with the deskew lines of lanes 1 and 3 at full depth is listed here
-[[extra_bench]]
-top      = "gimbalring_tb"
-files    = ["tb/gimbalring_tb.sv"]
-plusargs = ["+test=deskew_mirror"]
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -349,7 +349,10 @@ def case_sync_marks():
             wedge.marginal = (0, 1, 2, 3)
         if index % 3 == 1:
             wedge.near = (0, 1, 2, 3)
+    # Lanes 1 and 3 lead at the pins and are delayed in their own deskew lines,
+    # so both lines are read at their last stage
     config = base_config(5)
+    config.deskew = [0, LAG_CYCLES, 0, LAG_CYCLES]
 
     # False marks on lane 2, one in the filler and one that hides a real mark
     first = LEAD_SAMPLES + 4 * 1024 + wedges[4].jitter + 600
@@ -361,8 +364,9 @@ def case_sync_marks():
                 "mark on lane 2 in the filler after wedge 4 gives lone results only, and a second "
                 "one, 120 samples before the mark of wedge 10, hides that mark, so actuator 1 "
                 "misses wedge 10. Three marks in four have exactly SYNC_MIN_MATCH matching "
-                "samples, and every third wedge follows a mark one match short.",
-                false_marks=[(2, first), (2, second)])
+                "samples, and every third wedge follows a mark one match short. Lanes 1 and 3 "
+                "lead lanes 0 and 2 by 8 core cycles at the pins, and DESKEW is 0, 8, 0 and 8.",
+                false_marks=[(2, first), (2, second)], lag_cycles=-LAG_CYCLES)
 
 
 def case_phase_invariance():
@@ -442,20 +446,6 @@ def case_track_wrap():
                 "WEDGES = 6 and five tracks. Wedge 2 of track 3 (run wedge 20) is missed on actuator "
                 "0, so track 4 reads 0 from that entry. Lanes 1 and 3 carry every third wedge "
                 "20 samples early and the next one 20 samples late.")
-
-
-def case_deskew_mirror():
-    wedges = random_wedges(32, 14)
-
-    # Lanes 1 and 3 lead at the pins and are delayed in their own deskew lines,
-    # so both lines are read at their last stage
-    config = base_config(14)
-    config.deskew = [0, LAG_CYCLES, 0, LAG_CYCLES]
-    return Case("deskew_mirror", 14, [mhz(71.2), mhz(77.8), mhz(75.3), mhz(70.6)], wedges, config,
-                "Two tracks of 16 wedges with the pairs' skew mirrored. Lanes 1 and 3 lead lanes 0 "
-                "and 2 by 8 core cycles at the pins, and DESKEW is 0, 8, 0 and 8, so the deskew "
-                "lines of lanes 1 and 3 are read at their last stage.",
-                lag_cycles=-LAG_CYCLES)
 
 
 def case_capture():
@@ -584,7 +574,7 @@ def report(case, result, run_cycles):
 def main():
     builders = [case_workload, case_lane_reset, case_core_reset, case_axi_reset, case_sync_marks,
                 case_phase_invariance, case_backpressure, case_registers, case_sram_access,
-                case_overflow, case_track_wrap, case_capture, case_deskew_mirror]
+                case_overflow, case_track_wrap, case_capture]
     selected = sys.argv[1:]
     for builder in builders:
         case = builder()

@@ -590,9 +590,11 @@ module gimbalring_tb;
         axi_slot();
         axi_drive_point();
         forever begin
-            s_axi_awaddr  = address;
-            s_axi_wdata   = data;
-            s_axi_wstrb   = strobe;
+            // Once taken, address and data are inverted, as a master may
+            // drive anything while the valid is low
+            s_axi_awaddr  = address_done ? ~address : address;
+            s_axi_wdata   = data_done ? ~data : data;
+            s_axi_wstrb   = data_done ? ~strobe : strobe;
             s_axi_awvalid = !address_done && slot >= aw_start;
             s_axi_wvalid  = !data_done && slot >= w_start && !hold_wdata;
             s_axi_bready  = b_wait >= response_lag && !hold_bready;
@@ -670,7 +672,7 @@ module gimbalring_tb;
         axi_slot();
         axi_drive_point();
         forever begin
-            s_axi_araddr  = address;
+            s_axi_araddr  = address_done ? ~address : address;
             s_axi_arvalid = !address_done;
             s_axi_rready  = r_wait >= response_lag && !hold_rready;
 

@@ -78,6 +78,15 @@ core_clk. The ``axi_phase`` output is the enable register itself, high in the
 core_clk cycle that ends on an axi_clk rising edge, so an AXI master on
 core_clk can use it as its enable.
 
+The register port's gated groups (write address, write data, read address and
+the eleven configuration groups) are not gated on axi_clk, which would put a
+second gate behind the divider's. Each has a ``phase_clock_gate`` on core_clk
+whose enable is the group's enable ANDed with ``axi_phase``, so it passes
+exactly the core_clk high phases that form axi_clk pulses. axi_clk is generated
+with the same edges on the output of each of these 14 gates, and an enable
+launched by axi_clk into them is timed over the whole axi_clk period
+(multicycle 2 for setup, 1 for hold).
+
 The enable toggles only while a two-flop synchronized copy of ``rst_core_n`` is
 high, and the gate's latch holds it through each high phase. A core reset
 therefore never shortens a pulse, and axi_clk is low from the fourth core_clk
@@ -426,8 +435,14 @@ access in the grant cycle and, for a read, returns the data two cycles later.
 The six macros are the PDK's OpenRAM 1rw1r memories, used through port 0 only.
 Each sits behind a wrapper with one cycle of read latency (address at rising
 edge k, data valid after edge k+1). Port 1 is deselected (``csb1`` high) with
-its address tied low. Its clock follows port 0's, so that no macro clock pin is
-left unclocked in timing. The memories are listed in the following table.
+its address tied low and its clock ``clk1`` tied high. In the macro's netlist,
+port 1's ``control_logic_r`` registers ``csb1`` in ``ctrl_dffs`` on
+``clk_buf``, the buffered ``clk1``, and drives the word-line enable ``wl_en1``
+from ``gated_clk_bar``, the AND of the inverted clock ``clk_bar`` and the
+registered select ``cs``. A clock held low would leave ``wl_en1`` to the
+power-up state of that register, while a clock held high keeps ``clk_bar`` low
+and so holds ``wl_en1`` and the sense enable ``s_en1`` off whatever ``cs`` is.
+The memories are listed in the following table.
 
 ==========================  ==================================  ================  ======================
 Instance                    Macro                               Size (um)         Contents
@@ -684,17 +699,18 @@ Centre gap      453.04  ``csb1`` and ``addr1[6:2]`` of two 512x32   40 (36 ports
 
 Since no net crosses the row, the gaps are far wider than their nets need. A
 tie gap holds no cells and serves the met3 pins on both of its sides. Each
-wrapper ties its port 1 with one tie-high net (``csb1``) and one tie-low net
-(``addr1``), which also reaches the ``addr1`` pins on the top edge and in the
-strip below the macro. The rows of a port-0 channel take the clock and repair
-buffers of its two macros' pins and the 11 port buffers of the write path, and
-those of an end channel the clock and repair buffers of one macro.
+wrapper ties its port 1 with one tie-high net (``csb1`` and ``clk1``) and one
+tie-low net (``addr1``). They also reach ``clk1`` and the ``addr1`` pins in the
+strip below the macro, and the tie-low net reaches the ``addr1`` pins on the top
+edge. The rows of a port-0 channel take the clock and repair buffers of its two
+macros' pins and the 11 port buffers of the write path, and those of an end
+channel the clock and repair buffers of one macro.
 
 The strip below a 512x32 macro (8.08 um) has about 23 met1 and 11 met3 tracks,
 and that below a 256x32 macro (6.42 um) about 18 and 9, with no rails because
-it has no rows. It carries port 1's clock and the tie of its address pins on
-that edge. Global routing with no overflow at any macro, in the new
-floorplan's routed run, is the check on these figures.
+it has no rows. It carries the ties of port 1's clock and address pins on that
+edge. Global routing with no overflow at any macro, in the new floorplan's
+routed run, is the check on these figures.
 
 7.3 Elastic Buffer Depth
 ------------------------
@@ -798,12 +814,12 @@ its own and made the end lanes' lines the latest core_clk sinks.
 
 axi_clk is the branch behind the divider's clock gate (section 2.1). That gate
 sits on the core_clk tree like any other gate and is sized and trimmed with
-the others. The register port's axi_clk gates hang straight on its output,
-where they arrive with the root of the free axi_clk registers' tree, so the
-registers behind them pass two gates. The axi_clk tree is measured from the
-core_clk port through the divider's gate, so the 2:1 crossing sees the same
-0.6 ns skew. Each rclk tree is local to its lane group and starts at the lane's
-clock mux.
+the others. The register port's gated axi_clk groups hang on the core_clk
+tree through phase gates of their own (section 2.1), which are sized and
+trimmed like every other gate, so no axi_clk register passes two gates. The
+axi_clk tree is measured from the core_clk port through the divider's gate,
+so the 2:1 crossing sees the same 0.6 ns skew. Each rclk tree is local to its
+lane group and starts at the lane's clock mux.
 
 In shift mode each clock mux selects the test clock. Fed from the
 ``core_clk`` port, the lane registers would arrive ahead of the core_clk

@@ -30,7 +30,10 @@ set_clock_uncertainty -hold  0.050 [get_clocks axi_clk]
 # A phase gate's enable is ANDed with axi_phase in front of the latch, and
 # axi_phase is low at every core_clk edge but the one that starts an axi_clk
 # pulse. An enable launched by axi_clk therefore has the whole axi_clk
-# period, and its hold check stays at the launching edge.
+# period, and its hold check stays at the launching edge. The testbench
+# checks at every core_clk edge of every run that axi_phase alternates while
+# axi_clk runs and stays low in the core reset, and the AND is the last gate
+# ahead of each latch in the netlist (phase_clock_gate).
 set phase_gate_enables [get_pins [lmap gate $phase_gates {string cat $gate /GATE}]]
 set_multicycle_path -setup 2 -from [get_clocks axi_clk] -to $phase_gate_enables
 set_multicycle_path -hold  1 -from [get_clocks axi_clk] -to $phase_gate_enables

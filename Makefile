@@ -32,7 +32,7 @@ PDN_INPUTS       := $(BUILD)/floorplan.hash flow/pdn.tcl $(SETTINGS)
 PLACE_INPUTS     := $(BUILD)/pdn.hash flow/place.tcl flow/gray_cluster.tcl $(SETTINGS) constraints/func.sdc
 LATE_SETTINGS    := $(SETTINGS) flow/settings_backend.tcl flow/report.tcl
 SCAN_INPUTS      := $(BUILD)/place.hash flow/scan.tcl $(LATE_SETTINGS)
-CTS_INPUTS       := $(BUILD)/scan.hash flow/cts.tcl flow/cts_shift_taps.tcl flow/gray_equalize.tcl $(LATE_SETTINGS) constraints/func.sdc constraints/shift.sdc
+CTS_INPUTS       := $(BUILD)/scan.hash flow/cts.tcl flow/cts_core_tree.tcl flow/cts_shift_taps.tcl flow/gray_equalize.tcl $(LATE_SETTINGS) constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS     := $(BUILD)/cts.hash flow/route.tcl $(LATE_SETTINGS) constraints/func.sdc
 ECO_INPUTS       := $(BUILD)/route.hash flow/eco.tcl flow/gray_equalize.tcl $(LATE_SETTINGS) constraints/func.sdc \
                     constraints/shift.sdc

@@ -18,9 +18,11 @@ set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
 # ----------------------------------------------------------------------------
 
 # The divider's clock gate passes every second high phase of core_clk, so
-# axi_clk is high from a core_clk rising edge to the next falling edge
+# axi_clk is high from a core_clk rising edge to the next falling edge. The
+# clock tree copies the gate (u_icg_1, u_icg_2 and so on) next to each
+# cluster of its registers, and every copy is a source of axi_clk.
 create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} \
-    [get_pins u_clock_div2/u_gate/u_icg/GCLK]
+    [get_pins u_clock_div2/u_gate/u_icg*/GCLK]
 set_clock_uncertainty -setup 0.750 [get_clocks axi_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks axi_clk]
 

@@ -617,8 +617,9 @@ inside the west and east edges of the die. The static drop limit is the
 specification's 3% per rail at the typical corner with 8 mW per SRAM.
 
 The core_clk tree starts at the pin at the centre of the north edge and runs
-as a trunk along the band on met3 and met4. axi_clk is the branch behind the
-divider's clock gate, and each rclk tree is local to its lane group. The sizes
+as a trunk along the band on met3 and met4. axi_clk is generated on the
+copies of the divider's clock gate at the leaves of that tree, and each rclk
+tree is local to its lane group. The sizes
 and targets of the trees are given in section 7.5.
 
 7 Sizes and Margins
@@ -754,66 +755,78 @@ figure.
 7.5 Clock Trees
 ---------------
 
-The core_clk tree starts at the pin at the centre of the north edge. Its trunk
-runs along the band on met3 and met4, with twice the normal width and spacing
-on the nets from the root to the leaf buffers, and it is balanced over the
-registers and the macro clock pins. The macro clock pins are left out while the
-tree is built, since the tree builder would give them a tree of their own.
-Each macro clock pin then gets a clkbuf_16 beside it, fed from the net above
-its nearest register leaf, so that it sits one buffer below that net like the
-registers. Clock buffers (sky130_fd_sc_hd__clkbuf_8 and clkbuf_16) are
-repeated about every 550 um, and leaf clusters hold up to 16 sinks within
-60 um, which keeps the clock slew at the register pins within 150 ps at tt.
+The core_clk tree starts at the pin at the centre of the north edge. A
+clkbuf_16 beside the pin drives the net down to the trunk, which runs along
+the band at the median height of the leaves on met3 and met4, with twice the
+normal width and spacing. The trunk is an equal-length binary tree: each
+split point drives both of its halves, down to 16 columns of 280 um, and each
+column has a tap buffer for the leaves north of the trunk and one for those
+south of it. Each tap drives up to about six branch clkbuf_16, one for every
+group of at most 14 leaf drivers, and each leaf driver drives one cluster of
+at most 8 registers directly. The levels from the pin to the farthest sink,
+about 2.84 mm of wire away, are given in the following table. Delays are
+taken from the Liberty at ss (100 C, 1.60 V) and slews at tt, with the fitted
+clock wire RC of run r11 at ss for the trunk, tap and branch nets and the
+signal wire RC for the leaf nets. Each delay includes the Elmore delay of
+the wire to the next level. The table is printed by
+``scripts/clock_budget.py``.
 
-Insertion is set by the number of buffer stages, not by the wire. At ss one
-repeated clkbuf_16 stage is estimated to cover about 550 um in about 0.37 ns
-and to keep the clock slew within 150 ps at tt. A wider trunk rule saves only
-about 25 ps, because each stage is limited by its buffer. The pin lies
-2.24 mm from either end of the core, and the band reaches 0.72 mm below it
-(down to y = 424.32 um above the schedule macros). The distances along a
-rectilinear tree are as follows:
+==============================  ==============  =========  =========  =============  ============  ===========
+Level                           Cells           Load (fF)  Wire (um)  Delay ss (ns)  Slew tt (ps)  Sum ss (ns)
+==============================  ==============  =========  =========  =============  ============  ===========
+Port driver (constraint model)  buf_4           9          10         0.190          41            0.190
+Port buffer                     clkbuf_16       119        340        0.352          139           0.542
+Trunk, halves                   2 x clkbuf_16   210        1121       0.449          185           0.990
+Trunk, quarters                 clkbuf_16       112        560        0.422          136           1.412
+Trunk, eighths                  clkbuf_16       64         280        0.342          85            1.754
+Trunk, sixteenths               clkbuf_16       39         140        0.279          61            2.033
+Tap, split in y                 clkbuf_16       118        420        0.354          135           2.387
+Branch                          clkbuf_16       134        450        0.417          155           2.804
+Leaf (clock gate)               sdlclkp_4       36         90         0.466          123           3.270
+==============================  ==============  =========  =========  =============  ============  ===========
 
-- The end lanes, under their pin groups, lie about 2 mm from the pin or less.
-- The ends of the band halfway down lie about 2.6 mm away. They take five
-  stages, about 2.0 ns of trunk, and with a branch level, a clock gate and a
-  leaf level about 3.3 ns against the 3.5 ns target.
-- The lower corners of the band, above the schedule macros, lie about 2.96 mm
-  away and take a sixth stage, so a gated sink there comes to about 3.7 ns by
-  the same estimate. The register port at the west end lies there, and the
-  clock pins of ``u_sched0`` and ``u_sched1`` are 2.88 mm away.
+The floor at ss is therefore about 3.3 ns against the 3.5 ns target, and
+the tree has no level to spare. A single clkbuf_16 keeps a 150 ps edge at tt
+only up to about 0.13 pF, which is about 650 um of trunk, so each half of the
+band (1.12 mm, 0.2 pF) is driven by two clkbuf_16 on one net rather than by a
+repeater, which would cost a level. The trunk and tap nets may have edges
+above 150 ps, since the limit applies at the clock pins, and each stage's
+delay in the table includes the effect of its input edge.
 
-The insertion margin is therefore smallest at the two ends of the band, near
-the macro row, and the clock report of the new floorplan's routed run gives
-the figure there. Clock gates are one level deep and stand near their sinks. A
-gate with at most 32 registers drives clkbuf_16 leaves of its own, each for
-at most 16 registers within 80 um, and larger gated trees are built by the
-tree builder. A gate whose registers arrive more than 0.12 ns after the free
-registers' mean moves up the tree by at most two levels, and one whose
-registers arrive more than 0.12 ns ahead gets clock buffers in front of its
-clock pin until they no longer do. A register that arrives ahead of nearly
-every free register of its clock gets a buffer, and a clock pin whose edge
-at ss is still over 0.18 ns gets a leaf buffer of its own. Each stage of a deskew line has a gate of its own for its 25
-registers, because one gate for the whole line took three buffer levels of
-its own and made the end lanes' lines the latest core_clk sinks.
+Every leaf driver is the clock gate cell sky130_fd_sc_hd__sdlclkp_4 at the
+same load, so gated and free registers arrive together. A clock gate of the
+RTL is copied beside each cluster of its registers, and every copy takes the
+original's GATE and SCE nets (``scan_en``), so it is the same enable in
+function and in scan. Free registers are clustered by unit and place, and
+each cluster gets an sdlclkp_4 with GATE tied high and SCE tied low, which
+passes the clock unchanged. Each SRAM's ``clk0`` is a leaf of its own
+beside the pin. Port 1 of each macro is unused and its ``clk1`` is tied
+high, so that both of port 1's enables stay off.
 
-axi_clk is the branch behind the divider's clock gate (section 2.1). That gate
-sits on the core_clk tree like any other gate and is sized and trimmed with
-the others. The register port's axi_clk gates hang straight on its output,
-where they arrive with the root of the free axi_clk registers' tree, so the
-registers behind them pass two gates. The axi_clk tree is measured from the
-core_clk port through the divider's gate, so the 2:1 crossing sees the same
-0.6 ns skew. Each rclk tree is local to its lane group and starts at the lane's
-clock mux.
+At the first two splits (halves and quarters) a unit goes whole to the side
+of the split that holds most of its leaves, so that no unit's registers hang
+on both sides and lose the common path's OCV credit (the plan review, case
+R36). Deeper splits follow the place of each leaf. Units near a split
+therefore shift some leaves by up to one column.
+
+axi_clk is generated on the divider's clock gate (section 2.1). Like every
+gate, the divider is copied beside each cluster of its registers, and every
+copy is a source of axi_clk, so axi_clk has the same depth as core_clk. The
+register port's gates on axi_clk are copied as well and hang on copies of
+the divider, so their registers still pass two gates (one level more) until
+the register port gates those groups on core_clk directly (the plan review,
+case R35). Each rclk tree is built by the tree builder from its lane's clock
+mux and is local to its lane group.
 
 In shift mode each clock mux selects the test clock. Fed from the
 ``core_clk`` port, the lane registers would arrive ahead of the core_clk
-registers by the depth of the core_clk tree, and hold repair would have to fill
-that gap on every lane input. After the tree is built, each mux's test input is
-therefore moved to a sky130_fd_sc_hd__clkbuf_8 beside the mux. The buffer is
-fed from the latest core_clk tree net within 600 um of the mux whose arrival,
-plus 0.25 ns for the buffer and the depth of the rclk tree, does not pass the
-mean arrival at the core_clk registers. The lane registers then arrive at or
-just before that mean in shift mode.
+registers by the depth of the core_clk tree, and hold repair would have to
+fill that gap on every lane input. After the tree is built, each mux's test
+input is therefore moved to a chain of sky130_fd_sc_hd__clkbuf_8, one every
+400 um, from the latest trunk, tap or branch net whose arrival, plus the
+chain and the depth of the rclk tree, does not pass the mean arrival at the
+core_clk registers. The lane registers then arrive at or just before that
+mean in shift mode.
 
 The targets are given in the following table. They hold at every corner with
 routed parasitics, and the clock slew limit is the sign-off's 150 ps at the

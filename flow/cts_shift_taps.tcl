@@ -39,7 +39,7 @@ puts "shift taps: core_clk registers' mean arrival [format %.3f $core_mean] ns"
 set tree_pins {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![regexp {^(clknet_\w*core_clk\w*|core_clk)$} $name]} continue
+    if {![regexp {^core_clk_(root|trunk|tap|branch)} $name]} continue
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]

@@ -22,22 +22,26 @@ set scan_band_height 30.0
 # clkbuf_4 drove a branch level of r11's tree in 0.6 to 0.7 ns at ss
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
-# Leaf clusters: clkbuf_16 leaves with 24 to 31 registers had a median
+# rclk trees. Leaf clusters: clkbuf_16 leaves with 24 to 31 registers had a median
 # edge of 150 ps at tt on run r13's routed tree, at most 16 about 100 ps
 set cts_cluster_size     16
 set cts_cluster_diameter 60
 set cts_buffer_distance  550
-# Tap buffers that hang clock pins onto a tree net, SRAM clock pins too
-set tap_buffer       sky130_fd_sc_hd__clkbuf_16
-# Gates with at most gate_flatten_max registers drive leaf buffers of
-# their own, each for at most gate_leaf_size registers
-set gate_flatten_max 32
-set gate_leaf_size   16
-set gate_leaf_diameter 80
-set gate_leaf_buffer sky130_fd_sc_hd__clkbuf_16
-# Edge at a register's clock pin, slow corner, beyond which it gets a leaf
-# buffer of its own
-set clock_pin_slew   0.18
+# core_clk trunk: columns at the last split along the band, and the
+# clkbuf_16 on one net that drive each half of the band
+set trunk_buffer     sky130_fd_sc_hd__clkbuf_16
+set trunk_columns    16
+set trunk_parallel   2
+# Leaf clusters of at most leaf_size registers within leaf_diameter um
+# (half perimeter), each on one clock gate or copy. An sdlclkp_4 keeps a
+# 150 ps edge at tt up to about 45 fF, which is about 8 registers with
+# their wire.
+set leaf_size        8
+set leaf_diameter    60
+set leaf_cell        sky130_fd_sc_hd__sdlclkp_4
+# Branch buffers under each tap, each for at most branch_size leaves
+set branch_size      14
+set branch_diameter  300
 # Shift-mode test clock of each rclk mux: buffer, the delay of one stage of
 # the chain in ns (0.37 to 0.41 at ss on r11's placement), and the spacing
 # of the chain from a tree net to the mux in um
@@ -46,11 +50,6 @@ set shift_tap_delay   0.39
 set shift_tap_spacing 400.0
 # Every clock gate at this drive
 set gate_cell        sky130_fd_sc_hd__sdlclkp_4
-# Gate trimming: window around the free registers' mean, in ns
-set trim_buffer      sky130_fd_sc_hd__clkbuf_2
-set trim_window      0.12
-set trim_rounds      6
-set gate_lifts       2
 
 set trunk_ndr_width   2
 set trunk_ndr_spacing 2

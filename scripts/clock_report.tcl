@@ -5,7 +5,8 @@
 #
 # ODB=DB SPEF_SLOW=FILE SPEF_FAST=FILE [SDC=FILE] [CLOCKS=LIST] \
 #     openroad -exit -no_init scripts/clock_report.tcl
-# CORNER=slow or fast reports one corner alone
+# CORNER=slow or fast reports one corner alone. SPEF_SLOW=placement (or
+# SPEF_FAST) takes the flow's placement estimate instead of a SPEF.
 
 # Clock, skew limit and insertion limit in ns
 set targets {
@@ -77,7 +78,7 @@ proc load {} {
     set spef [env_or SPEF_[string toupper $corner] ""]
     if {$odb eq ""} { fail "no database given (ODB)" }
     if {$spef eq ""} { fail "no SPEF given for the $corner corner (SPEF_[string toupper $corner])" }
-    foreach file [list $odb $sdc $spef] {
+    foreach file [concat $odb $sdc [expr {$spef eq "placement" ? {} : $spef}]] {
         if {![file exists $file]} { fail "$file is missing" }
     }
 
@@ -92,7 +93,12 @@ proc load {} {
     define_corners $corner
     read_liberty -corner $corner [expr {$corner eq "slow" ? $::lib_slow : $::lib_fast}]
     foreach view $macros { read_liberty -corner $corner $view }
-    read_spef -corner $corner $spef
+    if {$spef eq "placement"} {
+        set_wire_estimates [list $corner]
+        estimate_parasitics -placement
+    } else {
+        read_spef -corner $corner $spef
+    }
     set ::clock_tree_built 1
     uplevel #0 [list read_sdc $sdc]
     puts "INFO  parasitics at $corner: SPEF $spef"
@@ -169,6 +175,41 @@ proc on_tree {pin} {
     return $::buffered($name)
 }
 
+
+# Cells between the clock port and a clock pin, and whether one of them is a
+# clock gate with a live enable
+proc net_levels {net} {
+    set name [$net getName]
+    if {[info exists ::levels($name)]} { return $::levels($name) }
+    set result {0 0}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+            set input CLK
+            set gate_driver [[$inst findITerm GATE] getNet]
+            set live 1
+            foreach other [$gate_driver getITerms] {
+                if {[$other isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$other getInst] getMaster] getName]]} { set live 0 }
+            }
+        } elseif {[string match sky130_fd_sc_hd__mux2* $master]} {
+            set input A0
+            set live 0
+        } else {
+            set input A
+            set live 0
+        }
+        set upstream [$inst findITerm $input]
+        if {$upstream eq "NULL" || [$upstream getNet] eq "NULL"} { break }
+        lassign [net_levels [$upstream getNet]] depth gated
+        set result [list [expr {$depth + 1}] [expr {$gated || $live}]]
+        break
+    }
+    set ::levels($name) $result
+    return $result
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -190,6 +231,7 @@ if {[catch {
     set latencies {}
     set unbuffered {}
     set generated {}
+    set histogram {}
     foreach pin [sink_pins] {
         set name [get_full_name $pin]
         dict for {clock by_corner} [pin_latencies $pin] {
@@ -199,6 +241,11 @@ if {[catch {
             }
             dict for {corner latency} $by_corner { dict lappend latencies $clock,$corner [expr {$latency * 1e9}] }
             if {![on_tree $pin]} { dict incr unbuffered $clock }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL"} {
+                lassign [net_levels $net] depth gated
+                dict incr histogram "$clock [expr {$gated ? "gated" : "free"}] $depth"
+            }
         }
     }
 
@@ -234,6 +281,17 @@ foreach item $generated {
     lassign $item name clock corner latency
     puts [format "INFO  clock generator %s on %s at %s: %.3f ns, counted in the generated clock's insertion, not in %s skew" \
               $name $clock $corner $latency $clock]
+}
+# Levels per sink, once
+if {$corners eq "slow"} {
+    set lines {}
+    foreach key [lsort -dictionary [dict keys $histogram]] {
+        lassign $key clock kind depth
+        dict lappend lines "$clock $kind" "$depth:[dict get $histogram $key]"
+    }
+    dict for {key counts} $lines {
+        puts "INFO  levels of $key sinks (levels:sinks) [join $counts { }]"
+    }
 }
 if {![llength $rows]} { fail "no clock reported" }
 puts [expr {$failures ? "FAIL" : "PASS"}]

@@ -87,7 +87,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend rclk_nets [[[$block findInst u_rclk_mux$lane/u_mux] findITerm X] getNet]
 }
 clock_tree_synthesis \
-    -clk_nets [lmap net $rclk_nets { $net getName }] \
+    -clk_nets [join [lmap net $rclk_nets { $net getName }] " "] \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
@@ -97,13 +97,38 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 
-set_placement_padding -masters [lindex $tie_cell 0] -left $conb_padding -right $conb_padding
-detailed_placement
-
 # The port delays count from the mean clock arrival, which only exists once
 # the tree is built, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# rclk clock pins that the tree builder left on a long net (scan lockup
+# latches among them) get clkbuf_16 leaves of their own. At ss an edge is
+# 1.25 to 1.5 times that at tt, whose limit is 150 ps.
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {![string match clknet_*rclk* [[$db_pin getNet] getName]]} continue
+    dict lappend slow_pins [$db_pin getNet] $db_pin
+}
+set rclk_leaf_count 0
+dict for {net pins} $slow_pins {
+    foreach group [split_pins $pins $cts_cluster_size $cts_cluster_diameter] {
+        lassign [centre $group] x y
+        set leaf [new_cell $trunk_buffer clock_rclk_leaf_$rclk_leaf_count $x $y]
+        [$leaf findITerm A] connect $net
+        set leaf_net [new_clock_net clock_rclk_leaf_net_$rclk_leaf_count]
+        [$leaf findITerm X] connect $leaf_net
+        foreach iterm $group { move_pin $iterm $leaf_net }
+        incr rclk_leaf_count
+    }
+}
+puts "cts: $rclk_leaf_count rclk leaf buffers for [llength [concat {*}[dict values $slow_pins]]] clock pins"
+global_connect
+set_placement_padding -masters [lindex $tie_cell 0] -left $conb_padding -right $conb_padding
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

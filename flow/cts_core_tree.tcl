@@ -44,7 +44,7 @@ proc centre {iterms} {
 }
 
 # Groups of at most size pins within diameter (half perimeter, um), split
-# at the median of the wider side
+# across the wider side so that the groups come out nearly full
 proc split_pins {pins size diameter} {
     if {[llength $pins] < 2} { return [list $pins] }
     set points {}
@@ -60,9 +60,11 @@ proc split_pins {pins size diameter} {
     if {[llength $pins] <= $size && $width + $height <= $diameter * $dbu} { return [list $pins] }
     set index [expr {$width >= $height ? 1 : 2}]
     set points [lsort -real -index $index $points]
-    set half [expr {[llength $points] / 2}]
-    set low  [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 0 }]
-    set high [lmap point [lrange $points $half end] { lindex $point 0 }]
+    set count [llength $points]
+    set groups [expr {($count + $size - 1) / $size}]
+    set cut [expr {$groups > 1 ? int(round($count * ($groups / 2) / double($groups))) : $count / 2}]
+    set low  [lmap point [lrange $points 0 [expr {$cut - 1}]] { lindex $point 0 }]
+    set high [lmap point [lrange $points $cut end] { lindex $point 0 }]
     return [concat [split_pins $low $size $diameter] [split_pins $high $size $diameter]]
 }
 
@@ -128,6 +130,9 @@ proc clone_gate {gate} {
             set copy $gate
             $copy setLocation [expr {int($x)}] [expr {int($y)}]
             set net $output
+            foreach iterm $group {
+                if {[$iterm getNet] eq "NULL"} { $iterm connect $net }
+            }
         } else {
             set copy [new_cell [[$gate getMaster] getName] "[$gate getName]_$index" $x $y]
             foreach pin {GATE SCE} {
@@ -211,9 +216,11 @@ puts "cts: $free_count free leaves, [llength $leaves] leaves in all"
 # ----------------------------------------------------------------------------
 
 # Leaves fall into trunk_columns columns and a north and a south half. At
-# the first two splits of the trunk (halves, quarters) a unit goes whole to
-# the side of its mean, so that no unit's registers lose the common path
-# there. Deeper splits are by place.
+# the first split of the trunk a unit goes whole to the side of its mean, so
+# that no unit's registers lose the common path there. At the quarter splits
+# only the leaves in the column next to the split follow their unit: moving
+# whole units there put leaves up to 1 mm from their tap, at 0.33 pF a tap.
+# Deeper splits are by place.
 set core       [$block getCoreArea]
 set core_left  [$core xMin]
 set core_width [expr {[$core xMax] - [$core xMin]}]
@@ -235,7 +242,8 @@ foreach leaf $leaves {
     lappend columns $column
     dict lappend unit_x $unit $x
 }
-foreach boundary [list [expr {$trunk_columns / 2}] [expr {$trunk_columns / 4}] [expr {3 * $trunk_columns / 4}]] {
+foreach {boundary reach} [list [expr {$trunk_columns / 2}] [expr {$trunk_columns / 4}] \
+                             [expr {$trunk_columns / 4}] 1 [expr {3 * $trunk_columns / 4}] 1] {
     set edge [expr {$core_left + $boundary * $column_width}]
     set moved 0
     dict for {unit xs} $unit_x {
@@ -244,10 +252,10 @@ foreach boundary [list [expr {$trunk_columns / 2}] [expr {$trunk_columns / 4}] [
         set index 0
         foreach leaf $leaves column $columns {
             if {[lindex $leaf 0] eq $unit} {
-                if {$west && $column >= $boundary && $column < $boundary + $trunk_columns / 4} {
+                if {$west && $column >= $boundary && $column < $boundary + $reach} {
                     lset columns $index [expr {$boundary - 1}]
                     incr moved
-                } elseif {!$west && $column < $boundary && $column >= $boundary - $trunk_columns / 4} {
+                } elseif {!$west && $column < $boundary && $column >= $boundary - $reach} {
                     lset columns $index $boundary
                     incr moved
                 }
@@ -279,24 +287,32 @@ proc column_x {column} {
 
 set trunk_nets [list $root_net]
 set branch_count 0
+set tap_count 0
 proc build_taps {column input} {
-    global taps trunk_y trunk_buffer branch_size branch_diameter branch_count trunk_nets
+    global taps trunk_y trunk_buffer branch_size branch_diameter tap_size branch_count tap_count trunk_nets
     foreach side {north south} {
         if {![dict exists $taps [list $column $side]]} continue
-        set tap [new_cell $trunk_buffer "clock_tap_${column}_$side" [column_x $column] $trunk_y]
-        [$tap findITerm A] connect $input
-        set tap_net [new_clock_net "core_clk_tap_${column}_$side"]
-        [$tap findITerm X] connect $tap_net
-        lappend trunk_nets $tap_net
+        set branches {}
         foreach group [split_pins [dict get $taps [list $column $side]] $branch_size $branch_diameter] {
             lassign [centre $group] x y
             set branch [new_cell $trunk_buffer clock_branch_$branch_count $x $y]
-            [$branch findITerm A] connect $tap_net
             set net [new_clock_net core_clk_branch_$branch_count]
             [$branch findITerm X] connect $net
             lappend trunk_nets $net
             foreach clock $group { move_pin $clock $net }
+            lappend branches [$branch findITerm A]
             incr branch_count
+        }
+
+        # A tap for every tap_size branches, all at the column's trunk point
+        foreach group [split_pins $branches $tap_size 1e6] {
+            set tap [new_cell $trunk_buffer "clock_tap_${column}_${side}_$tap_count" [column_x $column] $trunk_y]
+            [$tap findITerm A] connect $input
+            set tap_net [new_clock_net "core_clk_tap_${column}_${side}_$tap_count"]
+            [$tap findITerm X] connect $tap_net
+            lappend trunk_nets $tap_net
+            foreach pin $group { $pin connect $tap_net }
+            incr tap_count
         }
     }
 }
@@ -330,15 +346,17 @@ proc build_trunk {low high input} {
     }
 }
 build_trunk 0 $trunk_columns $root_net
-puts "cts: trunk at y [format %.1f [expr {$trunk_y / double($dbu)}]] um, $branch_count branch buffers"
+puts "cts: trunk at y [format %.1f [expr {$trunk_y / double($dbu)}]] um, $tap_count taps, $branch_count branch buffers"
 
 # The test inputs of the rclk muxes hang on the nearest north tap until the
 # shift pass gives them their own chain
 foreach iterm $muxes {
     lassign [$iterm getAvgXY] found x y
     set column [expr {min($trunk_columns - 1, max(0, int(($x - $core_left) / $column_width)))}]
-    set net [$block findNet "core_clk_tap_${column}_north"]
-    if {$net eq "NULL"} { set net $root_net }
+    set net $root_net
+    foreach candidate [$block getNets] {
+        if {[string match "core_clk_tap_${column}_north_*" [$candidate getName]]} { set net $candidate }
+    }
     move_pin $iterm $net
 }
 

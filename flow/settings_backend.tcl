@@ -37,17 +37,22 @@ set trunk_parallel   2
 # 150 ps edge at tt up to about 45 fF, which is about 8 registers with
 # their wire.
 set leaf_size        8
-set leaf_diameter    60
+set leaf_diameter    80
 set leaf_cell        sky130_fd_sc_hd__sdlclkp_4
-# Branch buffers under each tap, each for at most branch_size leaves
-set branch_size      14
-set branch_diameter  300
+# Branch buffers, each for at most branch_size leaves within
+# branch_diameter um, and a tap for every tap_size branches
+set branch_size      10
+set branch_diameter  200
+set tap_size         4
 # Shift-mode test clock of each rclk mux: buffer, the delay of one stage of
 # the chain in ns (0.37 to 0.41 at ss on r11's placement), and the spacing
 # of the chain from a tree net to the mux in um
 set shift_tap_buffer  sky130_fd_sc_hd__clkbuf_8
 set shift_tap_delay   0.39
 set shift_tap_spacing 400.0
+# Edge at an rclk register's clock pin, slow corner, beyond which it gets a
+# leaf buffer of its own
+set clock_pin_slew   0.18
 # Every clock gate at this drive
 set gate_cell        sky130_fd_sc_hd__sdlclkp_4
 

@@ -161,7 +161,8 @@ proc pin_latencies {pin} {
     return $found
 }
 
-# A sink is on a built tree when a buffer or inverter drives its clock net
+# A sink is on a built tree when a buffer, an inverter or a clock gate
+# drives its clock net
 proc on_tree {pin} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} { return 0 }
@@ -171,6 +172,7 @@ proc on_tree {pin} {
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $driver]]
         if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} { set ::buffered($name) 1 }
+        if {$cell ne "" && [string match sky130_fd_sc_hd__sdlclkp_* [get_name $cell]]} { set ::buffered($name) 1 }
     }
     return $::buffered($name)
 }

@@ -761,13 +761,13 @@ the band at the median height of the leaves on met3 and met4, with twice the
 normal width and spacing. The trunk is an equal-length binary tree: each
 split point drives both of its halves, down to 16 columns of 280 um, and each
 column has a tap buffer for the leaves north of the trunk and one for those
-south of it. Each tap drives up to about six branch clkbuf_16, one for every
-group of at most 14 leaf drivers, and each leaf driver drives one cluster of
-at most 8 registers directly. The levels from the pin to the farthest sink,
-about 2.84 mm of wire away, are given in the following table. Delays are
-taken from the Liberty at ss (100 C, 1.60 V) and slews at tt, with the fitted
-clock wire RC of run r11 at ss for the trunk, tap and branch nets and the
-signal wire RC for the leaf nets. Each delay includes the Elmore delay of
+south of it for every four branch clkbuf_16. Each branch drives at most 10
+leaf drivers within 200 um, and each leaf driver drives one cluster of at
+most 8 registers within 80 um directly. The levels from the pin to the
+farthest sink, about 2.83 mm of wire away, are given in the following table.
+Delays are taken from the Liberty at ss (100 C, 1.60 V) and slews at tt,
+with the fitted clock wire RC of run r11 at ss for the trunk, tap and branch
+nets and the signal wire RC for the leaf nets. Each delay includes the Elmore delay of
 the wire to the next level. The table is printed by
 ``scripts/clock_budget.py``.
 
@@ -779,15 +779,18 @@ Port buffer                     clkbuf_16       119        340        0.352     
 Trunk, halves                   2 x clkbuf_16   210        1121       0.449          185           0.990
 Trunk, quarters                 clkbuf_16       112        560        0.422          136           1.412
 Trunk, eighths                  clkbuf_16       64         280        0.342          85            1.754
-Trunk, sixteenths               clkbuf_16       39         140        0.279          61            2.033
-Tap, split in y                 clkbuf_16       118        420        0.354          135           2.387
-Branch                          clkbuf_16       134        450        0.417          155           2.804
-Leaf (clock gate)               sdlclkp_4       36         90         0.466          123           3.270
+Trunk, sixteenths               clkbuf_16       76         140        0.323          96            2.077
+Tap, split in y                 clkbuf_16       103        420        0.360          121           2.437
+Branch                          clkbuf_16       101        350        0.371          121           2.808
+Leaf (clock gate)               sdlclkp_4       36         90         0.449          123           3.257
 ==============================  ==============  =========  =========  =============  ============  ===========
 
-The floor at ss is therefore about 3.3 ns against the 3.5 ns target, and
-the tree has no level to spare. A single clkbuf_16 keeps a 150 ps edge at tt
-only up to about 0.13 pF, which is about 650 um of trunk, so each half of the
+The floor at ss is therefore about 3.26 ns against the 3.5 ns target, and
+the tree has no level to spare. The tree stage's estimate on the placed
+design (run r16) gave 3.64 ns, because taps and branches away from the
+trunk carry more wire than the table assumes. A single clkbuf_16 keeps a
+150 ps edge at tt only up to about 0.13 pF, which is about 650 um of trunk,
+so each half of the
 band (1.12 mm, 0.2 pF) is driven by two clkbuf_16 on one net rather than by a
 repeater, which would cost a level. The trunk and tap nets may have edges
 above 150 ps, since the limit applies at the clock pins, and each stage's
@@ -803,11 +806,12 @@ passes the clock unchanged. Each SRAM's ``clk0`` is a leaf of its own
 beside the pin. Port 1 of each macro is unused and its ``clk1`` is tied
 high, so that both of port 1's enables stay off.
 
-At the first two splits (halves and quarters) a unit goes whole to the side
-of the split that holds most of its leaves, so that no unit's registers hang
-on both sides and lose the common path's OCV credit (the plan review, case
-R36). Deeper splits follow the place of each leaf. Units near a split
-therefore shift some leaves by up to one column.
+At the first split a unit goes whole to the side that holds most of its
+leaves, so that no unit's registers hang on both halves and lose the common
+path's OCV credit (the plan review, case R36). At the quarter splits only
+the leaves in the column next to the split follow their unit, since whole
+units moved there put leaves up to 1 mm from their tap. Deeper splits follow
+the place of each leaf.
 
 axi_clk is generated on the divider's clock gate (section 2.1). Like every
 gate, the divider is copied beside each cluster of its registers, and every

@@ -123,9 +123,9 @@ LEVELS = [
     ("Trunk, halves", "clkbuf_16", 2, "clock", 1121, 1121, 2, "clkbuf_16"),
     ("Trunk, quarters", "clkbuf_16", 1, "clock", 560, 560, 2, "clkbuf_16"),
     ("Trunk, eighths", "clkbuf_16", 1, "clock", 280, 280, 2, "clkbuf_16"),
-    ("Trunk, sixteenths", "clkbuf_16", 1, "clock", 140, 140, 2, "clkbuf_16"),
-    ("Tap, split in y", "clkbuf_16", 1, "clock", 420, 250, 6, "clkbuf_16"),
-    ("Branch", "clkbuf_16", 1, "clock", 450, 110, 14, "sdlclkp_4"),
+    ("Trunk, sixteenths", "clkbuf_16", 1, "clock", 140, 140, 7, "clkbuf_16"),
+    ("Tap, split in y", "clkbuf_16", 1, "clock", 420, 250, 4, "clkbuf_16"),
+    ("Branch", "clkbuf_16", 1, "clock", 350, 100, 10, "sdlclkp_4"),
     ("Leaf (clock gate)", "sdlclkp_4", 1, "signal", 90, 30, 8, "sdfrtp_1"),
 ]
 

@@ -19,11 +19,13 @@ set_clock_uncertainty -hold  0.050 [get_clocks core_clk]
 
 # The divider's clock gate passes every second high phase of core_clk, so
 # axi_clk is high from a core_clk rising edge to the next falling edge. The
-# register port's phase gates sit on core_clk and pass the same high phases,
-# so axi_clk is generated on their outputs too, as one clock.
-set phase_gates {u_regs/u_*_gate/u_gate/u_icg u_regs/g_cfg_gate*/u_gate/u_icg}
+# register port's phase gates sit on core_clk and pass the same high phases.
+# The clock tree copies every gate (u_icg_1, u_icg_2 and so on) next to each
+# cluster of its registers, and every copy is a source of axi_clk, as one
+# clock.
+set phase_gates {u_regs/u_*_gate/u_gate/u_icg* u_regs/g_cfg_gate*/u_gate/u_icg*}
 create_generated_clock -name axi_clk -source [get_ports core_clk] -edges {1 2 5} \
-    [get_pins [concat u_clock_div2/u_gate/u_icg/GCLK [lmap gate $phase_gates {string cat $gate /GCLK}]]]
+    [get_pins [concat u_clock_div2/u_gate/u_icg*/GCLK [lmap gate $phase_gates {string cat $gate /GCLK}]]]
 set_clock_uncertainty -setup 0.750 [get_clocks axi_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks axi_clk]
 

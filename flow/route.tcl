@@ -63,6 +63,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct -verbose
+# With both corners in one session the fast corner takes the slow corner's
+# latency up to the divider's copies at the leaves, so hold from core_clk
+# into axi_clk reads up to 1.8 ns short here (r16 trials) while single-corner
+# timing passes it. Repair leaves those paths to the sign-off's timing.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
 global_route -start_incremental
 detailed_placement

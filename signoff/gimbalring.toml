@@ -107,6 +107,13 @@ where a chain moves to another clock branch. Each is open while its launching \
 clock is low."""
 
 [[allow]]
+what   = "drivers"
+names  = ["core_clk_trunk_0_8", "core_clk_trunk_8_16"]
+reason = """Each half of the core_clk trunk is 1.1 mm of double-width wire, and \
+one clkbuf_16 drives it with a 250 ps edge at tt. Two clkbuf_16 side by side, \
+with the same input net, drive each half in parallel."""
+
+[[allow]]
 what   = "constant_output"
 names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "Only OKAY (00) and SLVERR (10) are returned, so bit 0 is always low."

@@ -265,6 +265,7 @@ the flow, not in the plan.
        route runs round the macro into the strip.
      - Minor
      - The strip has no rows and is kept free for port 1's ties and clock.
+       Replaced by R37, which ties ``clk1`` high.
      - Global route with no overflow, detailed routing with no markers
 
 4 Cases Found in the Release Run
@@ -316,8 +317,8 @@ run r13 is the first to carry every fix.
        earliest on r11's placement).
      - Serious
      - Each deskew stage has a gate of its own for its 25 registers.
-     - Testbench (all runs, and ``deskew_mirror`` for the last stages of
-       lanes 1 and 3), clock report in run r13
+     - Testbench (all runs, and the lane-lead pattern of ``sync_marks`` for
+       the last stages of lanes 1 and 3), clock report in run r13
    * - R27
      - The result link's output register copied the head packet slot every
        cycle, and the slots are never reset, so ``res_data`` showed unwritten
@@ -409,3 +410,111 @@ the cases in the following table. Run r15 is the first to carry their fixes.
      - After each shift-mode hold repair every bit of a pointer bus gets the
        delay cells of its slowest bit (``flow/gray_equalize.tcl``).
      - Gray-bus report in run r15
+
+7 Clock Plan Revision after Run r15
+===================================
+
+The plan's clock tree was revised after run r15, whose core_clk tree missed
+its targets by four patches of one construction, and the revision was
+reviewed with the cases R33 to R37. The cases in the following table also
+include those that this work raised. Run r17 is the first full run that
+carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - A copy of sdlclkp_4 with 16 registers (about 39 fF of clock pins
+       and 20 to 30 fF of wire) takes about 0.55 ns at ss with an edge near
+       0.2 ns at tt, against about 0.35 ns for a clkbuf_16 leaf, so gated
+       registers arrived about 0.2 ns after free ones at equal depth.
+     - Serious
+     - Every leaf driver is an sdlclkp_4 with at most 8 registers within
+       80 um. Gates of the RTL are copied beside each cluster and keep the
+       original's GATE and SCE nets, and free clusters get the same cell
+       with GATE tied high.
+     - Own clock report with levels per sink, gated and free apart (r16
+       trials: every sink at level 8, gated median 3.16 ns against 3.19 ns
+       free at ss), sign-off clock slew at tt in run r17
+   * - R34
+     - The trunk stages and the tap fan-out were under-budgeted. One
+       clkbuf_16 keeps a 150 ps edge at tt only up to about 0.13 pF, and a
+       tap with about 20 leaf drivers carries 150 fF of inputs before any
+       wire.
+     - Serious
+     - The level budget of the specification (section 7.5,
+       ``scripts/clock_budget.py``) counts a branch level under each tap,
+       drives each half of the trunk with two clkbuf_16 on one net, and
+       gives the floor as 3.26 ns at ss for the farthest sink.
+     - Budget against the own clock report (r16 trials: trunk within the
+       budget at the sixteenths, taps and branches about 0.3 ns over, 3.642
+       ns at ss), clock report in run r17
+   * - R35
+     - The register port's write-address, write-data, read-address and
+       configuration groups were gated on axi_clk, so their registers passed
+       the divider's gate and then their own, and arrived about 0.55 ns
+       after the free core_clk registers (r15: these request registers were
+       the latest core_clk sinks).
+     - Serious
+     - The 14 gates sit on core_clk, each with its group's enable ANDed
+       with ``axi_phase`` in ``phase_clock_gate``, and axi_clk is generated
+       on every copy of these gates and of the divider. Enables launched by
+       axi_clk take a two-cycle setup into the gates, backed by the
+       testbench's check that ``axi_phase`` alternates.
+     - Testbench (all runs give the same logs as before the change), own
+       clock report for axi_clk and hold between core_clk and axi_clk at ff
+       in run r17
+   * - R36
+     - The CORDIC, timebase and result link sit where the trunk first
+       divides, so neighbours there shared only the port buffer, and the 5%
+       derates on about 3 ns of unshared insertion cost about 0.3 ns at ss
+       and 0.14 ns of hold at ff.
+     - Serious
+     - At the first split every unit goes whole to the side that holds most
+       of its leaves. At the quarter splits only the column next to the
+       split follows its unit, because whole units there gave one tap
+       0.33 pF and a 1.1 ns edge.
+     - Setup at ss and hold at ff in run r17 (a check of paths within the
+       centre units with the common path reported has not been run)
+   * - R37
+     - Port 1's ``clk1`` followed port 0's clock (R22) although ``csb1`` is
+       tied high. The macro registers ``csb1`` on ``clk1`` and drives its
+       word-line enable from the low phase of the clock, so a clock held low
+       could leave a word line on from power-up.
+     - Serious
+     - ``clk1`` is tied high with ``csb1``, which holds ``wl_en1`` and
+       ``s_en1`` off (specification, section 5, from the macro's netlist).
+       The clock round the macro is gone.
+     - Sign-off constrained and structure checks, ``make ci-flow``, run r17
+   * - R38
+     - With the phase gates in place, a mutant that inverts the phase AND of
+       the read-address gate survived, because the bench master kept the
+       address on the bus after the handshake.
+     - Minor
+     - The bench master drives the inverse of the address and data once
+       they are taken, which the AXI protocol allows while valid is low.
+     - Mutant check (caught in three runs)
+   * - R39
+     - Lanes 1 and 3 leading their pairs by 8 core cycles were driven only
+       by an extra bench, which the sign-off does not count at a release, so
+       the mutant that inverts lane 1's last deskew gate enable survived
+       there.
+     - Minor
+     - The lane-lead pattern is part of the ``sync_marks`` run, within the
+       twelve runs of the design's bench, and the extra bench is gone.
+     - Mutant check (caught by ``sync_marks``)
+   * - R40
+     - With the divider copied at the leaves, a two-corner session gives the
+       fast corner the slow latency up to each copy, and the tree stage's
+       hold repair padded 138 core_clk-to-axi_clk endpoints for a 1.8 ns
+       miss that single-corner timing does not show.
+     - Minor
+     - The tree and route sessions leave hold from core_clk into axi_clk to
+       the sign-off's single-corner timing, as the ECO already did.
+     - Sign-off hold at ff in run r17

@@ -74,7 +74,7 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: views synth floorplan pdn place scan cts route finish eco layout flow ci-flow check-floorplan \
-        check-floorplan-fault clean-flow
+        check-floorplan-fault check-units check-units-fault clean-flow
 
 flow: place
 
@@ -141,6 +141,18 @@ check-floorplan-fault: pdn
 	@grep -q '^FAIL  macro pin edges  *u_terr0/u_macro: port 0 side faces the tie gap, port 1 side faces the port-0 channel, addr1/clk1 face north, addr0/addr1/din0/dout0/wmask0 face south$$' \
 	    $(BUILD)/fault_mirror.check
 	@echo "check-floorplan-fault: the turned macro was caught"
+
+# Unit places, centre gap and SRAM read buffers of the placed design
+check-units: place
+	openroad -python scripts/unit_placement.py $(BUILD)/place.odb
+
+# The check must fail on a placement with the CORDIC moved to the east third
+check-units-fault: place
+	$(OPENROAD) flow/fault_unit.tcl > $(BUILD)/fault_unit.log 2>&1
+	openroad -python scripts/unit_placement.py $(BUILD)/fault_unit.odb > $(BUILD)/fault_unit.check 2>&1 || true
+	@cat $(BUILD)/fault_unit.check
+	@grep -q '^FAIL  u_cordic ' $(BUILD)/fault_unit.check
+	@echo "check-units-fault: the moved unit was caught"
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -474,9 +474,8 @@ estimates.
 The outline is a 4:1 strip between the AFE to the north and the write path to
 the south. The six macros stand in one row on the core's south edge with port
 0's data edge facing north. The logic lies in one band above them, the northern
-700 um of the core, and in the centre gap of the row. Lane data enters at the
-top of the band, and the phase codes leave through gaps in the row at the
-bottom.
+700 um of the core. Lane data enters at the top of the band, and the phase
+codes and the result link leave through gaps in the row at the bottom.
 
 Positions, rows, pin spans and straps in this section are those of the
 floorplan and power-grid stages of the flow at commit 0b6a809 (the report
@@ -545,8 +544,31 @@ Port-0 channel  75.90 um     soft, from the core edge to 20 um above the      cl
                              macro tops                                       buffers
 End channel     57.96 um     soft, from the core edge to 20 um above the      clock and repair buffers
                              macro top
-Centre gap      448.96 um    none                                             logic, as in the band
+Centre gap      448.96 um    soft, from 40 um above the core edge to the      the result link's output
+                             lower macro top                                  stage and port buffers
 ==============  ===========  ===============================================  ============================
+
+The centre gap holds the result link's output stage, the 34 registers that
+drive ``res_data``, ``res_valid`` and ``res_last``, in its lowest 40 um under
+their pins, together with the port buffers of the ``res_*`` ports and
+``rst_core_n``. Logic that the placer put higher in the gap had to reach the
+band above it, and in runs r14 and r15 every net left over the slew and
+capacitance limits ended there (net15089 of r15 had 2.8 mm of wire for an
+809 um span). The gap is crossed by one register-to-register path of a whole
+core_clk cycle. Its met4 is nearly free for that crossing: of the 493 met4
+tracks over the gap, the 16 power straps (1.6 um wide, VDD and VSS in turn
+27.6 um apart) take 32 and leave 461, about 415 after the global router's
+10% reduction, against about 40 nets that cross it.
+
+Each of the 192 used ``dout0`` pins of the six macros drives one
+sky130_fd_sc_hd__buf_4 in the lowest three rows above its macro, placed by
+the floorplan stage at the free sites nearest the pin, at most 13 um of wire
+away. The macro's pin limit is 27.56 fF, and in run r15 ``u_terr1``'s
+``dout0[4]`` drove 41.35 fF of wire and inputs at ss. A buf_4 takes 2.4 fF
+and drives up to 0.35 pF at ss, about 1.5 mm of wire with the fitted
+parasitics, which covers the band. Each buffer is fixed and marked
+do-not-touch, and so is its input net, so that no later repair resizes,
+moves or removes it or buffers the pin's net.
 
 The first layout put the row across the middle of the strip with port 0's data
 edge facing south (run r07). The macros block met1 to met4 and signals may use
@@ -571,10 +593,42 @@ error calculator, filter and sequencer sit just above its own macros (the
 west half for actuator 0, the east half for actuator 1), where the filter and
 the sequencer reach port 0's pins on the macro tops. The result link sits
 above the centre gap and the register port at the west end above
-``u_sched0``, each next to its pins. This order follows from the pins and the
-data flow, but the placer sets the positions by wirelength and timing, and the
-flow gives it no placement regions. A trial with the first layout's bands as
-regions stopped in legalization (run r09).
+``u_sched0``, each next to its pins.
+
+Left to itself the placer put ``u_regs`` west of the centre, the two write
+sequencers beside the centre gap 1.4 mm from their schedule macros, and the
+CORDIC in the east third (runs r10 and r15). Its fences do not converge on
+this block. With exclusive regions for the boxes below, each region counted
+354,513 um2 of fixed cells, more than its own area, and the placer diverged
+at its first iteration (GPL-0304). The bands of run r09 stopped in
+legalization.
+The place stage therefore runs the timing-driven global placement once,
+scales each unit's cells from their own spread into the unit's box given in
+the following table, in the same order, and holds them there while a second
+global placement spreads the other cells around them. The units are then
+released and legalized with the rest. Boxes hold about a third of their area
+in cells and leave channels of at least 30 um for clock and repair buffers.
+
+===============  ============================  ==============================================
+Unit             Box x0, y0 to x1, y1 (um)     Reason
+===============  ============================  ==============================================
+``u_wseq0``      80, 445 to 570, 700           over ``u_sched0``'s read pins
+``u_regs``       80, 730 to 570, 900           west end over ``u_sched0``, by the AXI pins
+``u_filter0``    600, 445 to 1,900, 700        over the read pins of ``u_terr0`` and ``u_rerr0``
+``u_pes0``       900, 730 to 1,600, 830        between ``u_pair0`` and ``u_filter0``
+``u_result``     2,040, 445 to 2,465, 590      over the centre gap
+``u_cordic``     1,925, 615 to 2,580, 1,050    centre
+``u_timebase``   2,050, 1,065 to 2,455, 1,125  centre, under the ``core_clk`` pin
+``u_pes1``       2,905, 730 to 3,605, 830      between ``u_pair1`` and ``u_filter1``
+``u_filter1``    2,605, 445 to 3,905, 700      over the read pins of ``u_rerr1`` and ``u_terr1``
+``u_wseq1``      3,935, 445 to 4,425, 700      over ``u_sched1``'s read pins
+===============  ============================  ==============================================
+
+The unit placement check (``scripts/unit_placement.py``, ``make check-units``
+and the own checks) prints each unit's bounding box and centroid against its
+box and fails when a centroid lies more than 50 um outside it. It also fails
+on any logic cell in the centre gap other than the output stage, and on a
+used ``dout0`` pin without its fixed, kept buffer within 20 um.
 
 The ports are placed by edge as given in the following table. North and south
 pins are on met2 and west and east pins on met3, at least 4 um apart and at

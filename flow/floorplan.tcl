@@ -187,14 +187,25 @@ foreach inst [dict values $macros] {
 
 # Port-0 and end channels keep their rows for the clock and repair buffers,
 # and a soft blockage over each channel and its mouth keeps the placer's
-# logic out, which otherwise overflows global routing there. The centre gap
-# holds logic.
+# logic out, which otherwise overflows global routing there.
 foreach gap $gaps {
     lassign $gap x0 x1 low high
     set width [expr {$x1 - $x0}]
     if {$width <= $tie_gap + $site_width || $width > $port0_channel + $site_width} continue
     set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $core_y0] \
         [to_dbu $x1] [to_dbu [expr {$high + $channel_mouth}]]]
+    $blockage setSoft
+}
+
+# The centre gap holds only the result link's output stage and port buffers
+# at its foot. Logic placed higher in the gap detoured to reach the band
+# above (runs r14 and r15), so a soft blockage covers the rest of it up to
+# the lower macro top.
+foreach gap $gaps {
+    lassign $gap x0 x1 low high
+    if {$x1 - $x0 <= $port0_channel + $site_width || $x0 <= $core_x0 || $x1 >= $core_x1} continue
+    set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$core_y0 + $output_stage_height}]] \
+        [to_dbu $x1] [to_dbu $low]]
     $blockage setSoft
 }
 
@@ -259,9 +270,107 @@ place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 4
 
 tapcell -tapcell_master $tap_cell -distance $tap_distance
 
+# ----------------------------------------------------------------------------
+# SRAM read buffers
+# ----------------------------------------------------------------------------
+
+# Each used dout0 pin drives one buffer in the rows just above its macro,
+# fixed and kept from repair, so that the pin sees a few microns of wire and
+# read data crosses the band at the buffer's drive
+set buffer_master [[ord::get_db] findMaster $sram_buffer]
+set buffer_width  [$buffer_master getWidth]
+set site_dbu      [to_dbu $site_width]
+set read_buffers  {}
+foreach inst [dict values $macros] {
+    set macro_box [$inst getBBox]
+
+    # Lowest row pieces above the macro, and what stands on them
+    set levels {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < [$macro_box yMax] || [$box xMax] <= [$macro_box xMin] || [$box xMin] >= [$macro_box xMax]} continue
+        lappend levels [$box yMin]
+    }
+    set levels [lrange [lsort -integer -unique $levels] 0 [expr {$sram_buffer_rows - 1}]]
+    set taken {}
+    foreach other [$block getInsts] {
+        if {![$other isPlaced] || [[$other getMaster] isBlock]} continue
+        set box [$other getBBox]
+        if {[$box yMin] in $levels} {
+            dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match dout0* $pin]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set pin_box [$iterm getBBox]
+        set centre  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+        # Nearest free sites to the pin, lowest row first
+        set spot {}
+        foreach y $levels {
+            foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+                foreach row [$block getRows] {
+                    set box [$row getBBox]
+                    if {[$box yMin] != $y || $centre < [$box xMin] || $centre > [$box xMax]} continue
+                    set x [expr {[$box xMin] + (($centre - $buffer_width / 2 - [$box xMin]) / $site_dbu + $shift) * $site_dbu}]
+                    if {$x < [$box xMin] || $x + $buffer_width > [$box xMax]} continue
+                    set free 1
+                    if {[dict exists $taken $y]} {
+                        foreach span [dict get $taken $y] {
+                            if {$x < [lindex $span 1] && $x + $buffer_width > [lindex $span 0]} {
+                                set free 0
+                                break
+                            }
+                        }
+                    }
+                    if {$free} {
+                        set spot [list $x $y [$row getOrient]]
+                        break
+                    }
+                }
+                if {$spot ne ""} break
+            }
+            if {$spot ne ""} break
+        }
+        if {$spot eq ""} {
+            error "no site for the read buffer of [$inst getName]/$pin"
+        }
+        lassign $spot x y orient
+        dict lappend taken $y [list $x [expr {$x + $buffer_width}]]
+
+        regsub -all {[][]} $pin _ suffix
+        set unit   [lindex [split [$inst getName] /] 0]
+        set buffer [odb::dbInst_create $block $buffer_master $unit/read_buffer_[string trim $suffix _]]
+        set output [odb::dbNet_create $block $unit/read_data_[string trim $suffix _]]
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            $load disconnect
+            $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        lappend read_buffers $buffer
+    }
+}
+puts "SRAM read buffers: [llength $read_buffers]"
+
 add_global_connection -net $power_net  -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
 global_connect
+
+# Kept from repair once their supplies are joined, because global_connect
+# skips cells marked do-not-touch
+foreach buffer $read_buffers {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Utilization and checkpoint

@@ -33,6 +33,79 @@ set_dont_touch [get_nets scan_en]
 # macro channels and packs the bands until they overflow
 global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_en]
+
+# ----------------------------------------------------------------------------
+# Units by data flow
+# ----------------------------------------------------------------------------
+
+# The placer left units far from their macros and ports (runs r10 and r15),
+# and its fences do not converge here (run r09). Each unit's placement is
+# therefore scaled into its box, keeping its cells' order, and held there
+# while the placer spreads the rest around it.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc percentile {values fraction} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+set anchored {}
+foreach {unit x0 y0 x1 y1} $unit_fences {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match $unit/* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend cells $inst
+        }
+    }
+    set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
+    set from_x0 [percentile $xs 0.05]
+    set from_x1 [expr {max([percentile $xs 0.95], $from_x0 + 1)}]
+    set from_y0 [percentile $ys 0.05]
+    set from_y1 [expr {max([percentile $ys 0.95], $from_y0 + 1)}]
+    set to_x0 [expr {round($x0 * $dbu)}]
+    set to_y0 [expr {round($y0 * $dbu)}]
+    set to_x1 [expr {round($x1 * $dbu)}]
+    set to_y1 [expr {round($y1 * $dbu)}]
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {$to_x0 + round(double($x - $from_x0) / ($from_x1 - $from_x0) * ($to_x1 - $to_x0))}]
+        set y [expr {$to_y0 + round(double($y - $from_y0) / ($from_y1 - $from_y0) * ($to_y1 - $to_y0))}]
+        set x [expr {min(max($x, $to_x0), $to_x1 - $width)}]
+        set y [expr {min(max($y, $to_y0), $to_y1 - $height)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+    }
+    puts [format "unit %-10s %6d cells from (%.0f %.0f) (%.0f %.0f) into (%.0f %.0f) (%.0f %.0f)" $unit \
+        [llength $cells] [expr {$from_x0 / double($dbu)}] [expr {$from_y0 / double($dbu)}] \
+        [expr {$from_x1 / double($dbu)}] [expr {$from_y1 / double($dbu)}] $x0 $y0 $x1 $y1]
+}
+
+# The registers that drive the result link's ports stand at the foot of the
+# centre gap under their pins, so that the gap is crossed by one
+# register-to-register path and the ports see a short wire
+set core_y0 [[$block getCoreArea] yMin]
+foreach term [$block getBTerms] {
+    if {![string match res_* [$term getName]] || [$term getIoType] ne "OUTPUT"} continue
+    set pin_box [$term getBBox]
+    foreach iterm [[$term getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$core_y0 + round($output_stage_height / 2 * $dbu)}]
+        $inst setPlacementStatus FIRM
+    }
+}
+
+global_placement -skip_initial_place -density $place_density
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
 source flow/gray_cluster.tcl
 
 # ----------------------------------------------------------------------------

@@ -84,6 +84,16 @@ set macro_south_halo 5.0
 set mfg_grid         0.005
 
 set channel_mouth    20.0
+
+# Output stage of the result link, at the foot of the centre gap under its
+# ports. The rest of the gap up to the lower macro top is softly blocked.
+set output_stage_height 40.0
+
+# SRAM read buffers, one beside every used dout0 pin, in the first rows above
+# the macro. buf_4 takes 2.4 fF from the macro pin, against its 27.56 fF
+# limit, and drives up to 0.35 pF at ss, about 1.5 mm of the fitted wire.
+set sram_buffer      sky130_fd_sc_hd__buf_4
+set sram_buffer_rows 3
 set min_row_width    14.0
 set tap_cell         sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance     14
@@ -118,6 +128,27 @@ set met5_offset      13.6
 # 7 times their span (runs r06). At 0.38 the cells spread over about two
 # thirds of the free rows.
 set place_density    0.38
+
+# Unit fences as x0 y0 x1 y1 in um, by instance prefix. Each sequencer stands
+# over its schedule macro's read pins and each filter over its error macros'
+# pins, with the error calculator above it, and the register port above
+# u_wseq0 at the west end. The CORDIC, timebase and result link take the
+# centre. Boxes hold about a third of their area in cells and leave channels
+# of at least 30 um for clock and repair buffers.
+set unit_fences {
+    u_wseq0      80.0  445.0   570.0  700.0
+    u_regs       80.0  730.0   570.0  900.0
+    u_filter0   600.0  445.0  1900.0  700.0
+    u_pes0      900.0  730.0  1600.0  830.0
+    u_result   2040.0  445.0  2465.0  590.0
+    u_cordic   1925.0  615.0  2580.0 1050.0
+    u_timebase 2050.0 1065.0  2455.0 1125.0
+    u_pes1     2905.0  730.0  3605.0  830.0
+    u_filter1  2605.0  445.0  3905.0  700.0
+    u_wseq1    3935.0  445.0  4425.0  700.0
+}
+# A unit's centroid may lie this far outside its box
+set unit_tolerance   50.0
 set report_paths     20
 set conb_padding     1
 set port_buffer      sky130_fd_sc_hd__buf_4

@@ -39,6 +39,7 @@ fi
 
 run utilization openroad -python scripts/utilization.py $flow/floorplan.odb --window 44 48
 run floorplan openroad -python scripts/check_floorplan.py --placed $layout.odb
+run unit_placement openroad -python scripts/unit_placement.py $layout.odb
 run clock_trees env ODB=$layout.odb SPEF_SLOW="$spef_slow" SPEF_FAST="$spef_fast" \
     openroad -exit -no_init scripts/clock_report.tcl
 run gray_buses env ODB=$layout.odb SPEF_SLOW="$spef_slow" SPEF_TYPICAL="$spef_typical" \

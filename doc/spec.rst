@@ -562,7 +562,7 @@ tracks over the gap, the 16 power straps (1.6 um wide, VDD and VSS in turn
 
 Each of the 192 used ``dout0`` pins of the six macros drives one
 sky130_fd_sc_hd__buf_4 in the lowest three rows above its macro, placed by
-the floorplan stage at the free sites nearest the pin, at most 13 um of wire
+the floorplan stage at the free sites nearest the pin, at most 15 um of wire
 away. The macro's pin limit is 27.56 fF, and in run r15 ``u_terr1``'s
 ``dout0[4]`` drove 41.35 fF of wire and inputs at ss. A buf_4 takes 2.4 fF
 and drives up to 0.35 pF at ss, about 1.5 mm of wire with the fitted
@@ -600,14 +600,16 @@ sequencers beside the centre gap 1.4 mm from their schedule macros, and the
 CORDIC in the east third (runs r10 and r15). Its fences do not converge on
 this block. With exclusive regions for the boxes below, each region counted
 354,513 um2 of fixed cells, more than its own area, and the placer diverged
-at its first iteration (GPL-0304). The bands of run r09 stopped in
-legalization.
-The place stage therefore runs the timing-driven global placement once,
-scales each unit's cells from their own spread into the unit's box given in
-the following table, in the same order, and holds them there while a second
-global placement spreads the other cells around them. The units are then
-released and legalized with the rest. Boxes hold about a third of their area
-in cells and leave channels of at least 30 um for clock and repair buffers.
+at its first iteration (GPL-0304). A second global placement around the units
+held fixed in their boxes stalled at an overflow of 0.43 and diverged
+(GPL-0305). The bands of run r09 stopped in legalization.
+
+The place stage therefore runs the timing-driven global placement once and
+then spreads each unit's cells evenly over the unit's box given in the
+following table, by their rank in x and in y, so that their order is kept.
+Other cells that lie in a box step out over its nearest edge, and
+legalization settles both. Boxes hold about a third of their area in cells
+and leave channels of at least 30 um for clock and repair buffers.
 
 ===============  ============================  ==============================================
 Unit             Box x0, y0 to x1, y1 (um)     Reason

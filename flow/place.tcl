@@ -39,51 +39,70 @@ unset_dont_touch [get_nets scan_en]
 # ----------------------------------------------------------------------------
 
 # The placer left units far from their macros and ports (runs r10 and r15),
-# and its fences do not converge here (run r09). Each unit's placement is
-# therefore scaled into its box, keeping its cells' order, and held there
-# while the placer spreads the rest around it.
+# and its fences diverge here (GPL-0304), as does a second global placement
+# around units held fixed in their boxes (GPL-0305). Each unit's cells are
+# therefore spread evenly over its box by their rank in x and in y, which
+# keeps their order, and other cells in a box step out over its nearest edge.
+# Legalization then settles both.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc percentile {values fraction} {
-    set sorted [lsort -integer $values]
-    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+proc spread_by_rank {cells axis low high} {
+    set index [expr {$axis eq "x" ? 0 : 1}]
+    set ranked [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] $index]}]]
+    set count [llength $ranked]
+    set rank 0
+    foreach pair $ranked {
+        set inst [lindex $pair 0]
+        set master [$inst getMaster]
+        set size [expr {$axis eq "x" ? [$master getWidth] : [$master getHeight]}]
+        set position [expr {$low + round(double($rank) / max($count - 1, 1) * ($high - $low - $size))}]
+        lassign [$inst getLocation] x y
+        if {$axis eq "x"} {
+            $inst setLocation $position $y
+        } else {
+            $inst setLocation $x $position
+        }
+        incr rank
+    }
 }
 
-set anchored {}
-foreach {unit x0 y0 x1 y1} $unit_fences {
+set boxes {}
+foreach {unit x0 y0 x1 y1} $unit_boxes {
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    lappend boxes $unit $box
     set cells {}
     foreach inst [$block getInsts] {
         if {[string match $unit/* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             lappend cells $inst
         }
     }
-    set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
-    set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
-    set from_x0 [percentile $xs 0.05]
-    set from_x1 [expr {max([percentile $xs 0.95], $from_x0 + 1)}]
-    set from_y0 [percentile $ys 0.05]
-    set from_y1 [expr {max([percentile $ys 0.95], $from_y0 + 1)}]
-    set to_x0 [expr {round($x0 * $dbu)}]
-    set to_y0 [expr {round($y0 * $dbu)}]
-    set to_x1 [expr {round($x1 * $dbu)}]
-    set to_y1 [expr {round($y1 * $dbu)}]
-    foreach inst $cells {
-        lassign [$inst getLocation] x y
-        set width  [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        set x [expr {$to_x0 + round(double($x - $from_x0) / ($from_x1 - $from_x0) * ($to_x1 - $to_x0))}]
-        set y [expr {$to_y0 + round(double($y - $from_y0) / ($from_y1 - $from_y0) * ($to_y1 - $to_y0))}]
-        set x [expr {min(max($x, $to_x0), $to_x1 - $width)}]
-        set y [expr {min(max($y, $to_y0), $to_y1 - $height)}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        lappend anchored $inst
-    }
-    puts [format "unit %-10s %6d cells from (%.0f %.0f) (%.0f %.0f) into (%.0f %.0f) (%.0f %.0f)" $unit \
-        [llength $cells] [expr {$from_x0 / double($dbu)}] [expr {$from_y0 / double($dbu)}] \
-        [expr {$from_x1 / double($dbu)}] [expr {$from_y1 / double($dbu)}] $x0 $y0 $x1 $y1]
+    spread_by_rank $cells x [lindex $box 0] [lindex $box 2]
+    spread_by_rank $cells y [lindex $box 1] [lindex $box 3]
+    puts [format "unit %-10s %6d cells spread over (%.0f %.0f) (%.0f %.0f)" $unit [llength $cells] $x0 $y0 $x1 $y1]
 }
+
+set stepped 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set unit [lindex [split [$inst getName] /] 0]
+    lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach {owner box} $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$owner eq $unit || $x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0 + $width}] [expr {$x0 - $width}] $y] \
+                        [list [expr {$x1 - $x}] $x1 $y] \
+                        [list [expr {$y - $y0 + $height}] $x [expr {$y0 - $height}]] \
+                        [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        $inst setLocation $x $y
+        incr stepped
+        break
+    }
+}
+puts "cells stepped out of unit boxes: $stepped"
 
 # The registers that drive the result link's ports stand at the foot of the
 # centre gap under their pins, so that the gap is crossed by one
@@ -96,16 +115,10 @@ foreach term [$block getBTerms] {
         if {![$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
-        $inst setPlacementStatus PLACED
         $inst setLocation $x [expr {$core_y0 + round($output_stage_height / 2 * $dbu)}]
-        $inst setPlacementStatus FIRM
     }
 }
 
-global_placement -skip_initial_place -density $place_density
-foreach inst $anchored {
-    $inst setPlacementStatus PLACED
-}
 source flow/gray_cluster.tcl
 
 # ----------------------------------------------------------------------------

@@ -129,13 +129,13 @@ set met5_offset      13.6
 # thirds of the free rows.
 set place_density    0.38
 
-# Unit fences as x0 y0 x1 y1 in um, by instance prefix. Each sequencer stands
+# Unit boxes as x0 y0 x1 y1 in um, by instance prefix. Each sequencer stands
 # over its schedule macro's read pins and each filter over its error macros'
 # pins, with the error calculator above it, and the register port above
 # u_wseq0 at the west end. The CORDIC, timebase and result link take the
 # centre. Boxes hold about a third of their area in cells and leave channels
 # of at least 30 um for clock and repair buffers.
-set unit_fences {
+set unit_boxes {
     u_wseq0      80.0  445.0   570.0  700.0
     u_regs       80.0  730.0   570.0  900.0
     u_filter0   600.0  445.0  1900.0  700.0

@@ -61,10 +61,10 @@ def distance_outside(box, x, y):
 # ----------------------------------------------------------------------------
 
 def check_units(block, dbu, settings, report):
-    fences = settings.get("unit_fences")
+    boxes = settings.get("unit_boxes")
     tolerance = settings.get("unit_tolerance")
-    if not fences or len(fences) % 5 or tolerance is None:
-        fail_now("settings: unit_fences or unit_tolerance missing")
+    if not boxes or len(boxes) % 5 or tolerance is None:
+        fail_now("settings: unit_boxes or unit_tolerance missing")
     tolerance = float(tolerance)
 
     cells = {}
@@ -77,9 +77,9 @@ def check_units(block, dbu, settings, report):
 
     print(f"{'':5s} {'unit':12s} {'cells':>6s} {'bounding box, um':>30s} {'centroid':>16s} "
           f"{'target box, um':>30s} {'off':>6s}")
-    for index in range(0, len(fences), 5):
-        unit = fences[index]
-        target = [float(value) for value in fences[index + 1:index + 5]]
+    for index in range(0, len(boxes), 5):
+        unit = boxes[index]
+        target = [float(value) for value in boxes[index + 1:index + 5]]
         points = cells.get(unit, [])
         if not points:
             report.result(unit, False, "no placed cells")

@@ -111,11 +111,24 @@ set core_y0 [[$block getCoreArea] yMin]
 foreach term [$block getBTerms] {
     if {![string match res_* [$term getName]] || [$term getIoType] ne "OUTPUT"} continue
     set pin_box [$term getBBox]
-    foreach iterm [[$term getNet] getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
-        $inst setLocation $x [expr {$core_y0 + round($output_stage_height / 2 * $dbu)}]
+    set net  [$term getNet]
+    set step 0
+    while {$step < 8} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$driver getMaster] getWidth]) / 2}]
+        $driver setLocation $x [expr {$core_y0 + round($output_stage_height / 2 * $dbu)}]
+
+        # Buffers that the timing-driven placement put on the port net are
+        # walked back to the register
+        if {![string match sky130_fd_sc_hd__buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        incr step
     }
 }
 

@@ -110,12 +110,20 @@ def check_centre_gap(block, dbu, report):
     east = macros["u_rerr1"].getBBox()
     gap = [west.xMax(), block.getCoreArea().yMin(), east.xMin(), min(west.yMax(), east.yMax())]
 
+    # Port nets, and the nets behind the buffers that drive them
     port_nets = set()
     for term in block.getBTerms():
-        if GAP_PORTS.match(term.getName()) and term.getNet() is not None:
-            port_nets.add(term.getNet().getName())
+        if not GAP_PORTS.match(term.getName()) or term.getNet() is None:
+            continue
+        net = term.getNet()
+        while net is not None and net.getName() not in port_nets:
+            port_nets.add(net.getName())
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith("sky130_fd_sc_hd__buf_"):
+                break
+            net = drivers[0].findITerm("A").getNet()
 
-    counts = {"output stage": 0, "port buffers": 0, "buffers and taps": 0, "other logic": 0}
+    counts = {"output stage": 0, "port buffers": 0, "buffers and taps": 0, "macro ties": 0, "other logic": 0}
     others = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or inst.getPlacementStatus() in ("NONE", "UNPLACED"):
@@ -130,6 +138,9 @@ def check_centre_gap(block, dbu, report):
             counts["port buffers" if touched & port_nets else "buffers and taps"] += 1
         elif driven & port_nets:
             counts["output stage"] += 1
+        elif inst.getName().split("/")[0] in ("u_rerr0", "u_rerr1") and inst.getMaster().getName().startswith(
+                "sky130_fd_sc_hd__conb"):
+            counts["macro ties"] += 1
         else:
             counts["other logic"] += 1
             others.append(inst.getName())

@@ -35,74 +35,11 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_en]
 
 # ----------------------------------------------------------------------------
-# Units by data flow
+# Result link's output stage
 # ----------------------------------------------------------------------------
 
-# The placer left units far from their macros and ports (runs r10 and r15),
-# and its fences diverge here (GPL-0304), as does a second global placement
-# around units held fixed in their boxes (GPL-0305). Each unit's cells are
-# therefore spread evenly over its box by their rank in x and in y, which
-# keeps their order, and other cells in a box step out over its nearest edge.
-# Legalization then settles both.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-proc spread_by_rank {cells axis low high} {
-    set index [expr {$axis eq "x" ? 0 : 1}]
-    set ranked [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] $index]}]]
-    set count [llength $ranked]
-    set rank 0
-    foreach pair $ranked {
-        set inst [lindex $pair 0]
-        set master [$inst getMaster]
-        set size [expr {$axis eq "x" ? [$master getWidth] : [$master getHeight]}]
-        set position [expr {$low + round(double($rank) / max($count - 1, 1) * ($high - $low - $size))}]
-        lassign [$inst getLocation] x y
-        if {$axis eq "x"} {
-            $inst setLocation $position $y
-        } else {
-            $inst setLocation $x $position
-        }
-        incr rank
-    }
-}
-
-set boxes {}
-foreach {unit x0 y0 x1 y1} $unit_boxes {
-    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-    lappend boxes $unit $box
-    set cells {}
-    foreach inst [$block getInsts] {
-        if {[string match $unit/* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            lappend cells $inst
-        }
-    }
-    spread_by_rank $cells x [lindex $box 0] [lindex $box 2]
-    spread_by_rank $cells y [lindex $box 1] [lindex $box 3]
-    puts [format "unit %-10s %6d cells spread over (%.0f %.0f) (%.0f %.0f)" $unit [llength $cells] $x0 $y0 $x1 $y1]
-}
-
-set stepped 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set unit [lindex [split [$inst getName] /] 0]
-    lassign [$inst getLocation] x y
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    foreach {owner box} $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$owner eq $unit || $x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
-        set moves [list [list [expr {$x - $x0 + $width}] [expr {$x0 - $width}] $y] \
-                        [list [expr {$x1 - $x}] $x1 $y] \
-                        [list [expr {$y - $y0 + $height}] $x [expr {$y0 - $height}]] \
-                        [list [expr {$y1 - $y}] $x $y1]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-        $inst setLocation $x $y
-        incr stepped
-        break
-    }
-}
-puts "cells stepped out of unit boxes: $stepped"
 
 # The registers that drive the result link's ports stand at the foot of the
 # centre gap under their pins, so that the gap is crossed by one

@@ -168,10 +168,15 @@ set_false_path -hold -from $reset_ports
 
 # The Gray pointers, the toggle and reset synchronizers and the buffer words
 # read after their pointer has crossed are bounded to 8 ns of datapath, and
-# their hold checks are dropped because the receiving side is synchronized
+# their hold checks are dropped because the receiving side is synchronized.
+# axi_clk, generated from core_clk, is bounded the same way: its only paths
+# to and from rclkN are scan paths through a lockup latch, which stitching by
+# place can put between an axi_clk and an rclkN register, and which are
+# idle in this mode.
+set core_clocks [get_clocks {core_clk axi_clk}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rclk$lane] -to [get_clocks core_clk]
-    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rclk$lane]
-    set_false_path -hold -from [get_clocks rclk$lane] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rclk$lane]
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rclk$lane] -to $core_clocks
+    set_max_delay 8.0 -ignore_clock_latency -from $core_clocks -to [get_clocks rclk$lane]
+    set_false_path -hold -from [get_clocks rclk$lane] -to $core_clocks
+    set_false_path -hold -from $core_clocks -to [get_clocks rclk$lane]
 }

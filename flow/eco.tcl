@@ -244,12 +244,13 @@ if {$step eq "func"} {
     write_timing_table $report_file "Routed, functional mode, the route stage's extracted parasitics" $corners
     write_electrical $report_file "Routed"
 
-    # With both corners in one session the fast corner takes the slow
-    # corner's latency up to the divider's gate, so axi_clk captures late and
-    # hold from core_clk into axi_clk reads up to 0.63 ns short here while the
-    # sign-off, one corner at a time, passes it (r14: +0.074 ns at ff). Repair
-    # here does not chase those paths; the sign-off still times them.
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+    # With both corners in one session the fast corner takes the slow corner's
+    # latency up to each copy of the divider and the phase gates at the leaves,
+    # so every hold check into axi_clk, and from it to the outputs, reads up to
+    # 1.9 ns short here while single-corner timing passes them (runs r16 and
+    # r19). Repair leaves those checks to the sign-off's timing.
+    set_false_path -hold -to [get_clocks axi_clk]
+    set_false_path -hold -from [get_clocks axi_clk] -to [all_outputs]
 
     set removed [remove_decap]
     set start [snapshot]

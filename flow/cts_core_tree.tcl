@@ -44,8 +44,10 @@ proc centre {iterms} {
 }
 
 # Groups of at most size pins within diameter (half perimeter, um), split
-# across the wider side so that the groups come out nearly full
-proc split_pins {pins size diameter} {
+# across the wider side so that the groups come out nearly full. With a
+# pin weight (um), each pin missing from a full group lets it span that
+# much more.
+proc split_pins {pins size diameter {weight 0}} {
     if {[llength $pins] < 2} { return [list $pins] }
     set points {}
     foreach iterm $pins {
@@ -57,7 +59,8 @@ proc split_pins {pins size diameter} {
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    if {[llength $pins] <= $size && $width + $height <= $diameter * $dbu} { return [list $pins] }
+    set reach [expr {($diameter + ($size - [llength $pins]) * $weight) * $dbu}]
+    if {[llength $pins] <= $size && $width + $height <= $reach} { return [list $pins] }
     set index [expr {$width >= $height ? 1 : 2}]
     set points [lsort -real -index $index $points]
     set count [llength $points]
@@ -65,7 +68,7 @@ proc split_pins {pins size diameter} {
     set cut [expr {$groups > 1 ? int(round($count * ($groups / 2) / double($groups))) : $count / 2}]
     set low  [lmap point [lrange $points 0 [expr {$cut - 1}]] { lindex $point 0 }]
     set high [lmap point [lrange $points $cut end] { lindex $point 0 }]
-    return [concat [split_pins $low $size $diameter] [split_pins $high $size $diameter]]
+    return [concat [split_pins $low $size $diameter $weight] [split_pins $high $size $diameter $weight]]
 }
 
 # ----------------------------------------------------------------------------
@@ -109,7 +112,7 @@ foreach iterm [$source_net getITerms] {
 # and takes the first cluster.
 set clone_count 0
 proc clone_gate {gate} {
-    global leaf_size leaf_diameter clone_count
+    global leaf_size leaf_diameter leaf_pin_span clone_count
     set block [ord::get_db_block]
     set output [[$gate findITerm GCLK] getNet]
     set pins {}
@@ -124,7 +127,7 @@ proc clone_gate {gate} {
     }
     set clocks {}
     set index 0
-    foreach group [split_pins $pins $leaf_size $leaf_diameter] {
+    foreach group [split_pins $pins $leaf_size $leaf_diameter $leaf_pin_span] {
         lassign [centre $group] x y
         if {$index == 0} {
             set copy $gate
@@ -183,12 +186,24 @@ proc free_leaf {group} {
     return [$leaf findITerm CLK]
 }
 
+# Free registers are clustered across units within each half of the first
+# split, so that a unit's remainder joins its neighbours rather than make a
+# light leaf. A leaf is counted to the unit of most of its registers.
 set by_unit {}
 foreach iterm [expr {[dict exists $sinks free] ? [dict get $sinks free] : {}}] {
     dict lappend by_unit [unit_of [$iterm getInst]] $iterm
 }
+set band_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0}]
+set halves {}
 dict for {unit pins} $by_unit {
-    foreach group [split_pins $pins $leaf_size $leaf_diameter] {
+    lassign [centre $pins] x y
+    dict lappend halves [expr {$x < $band_middle ? "west" : "east"}] {*}$pins
+}
+dict for {half pins} $halves {
+    foreach group [split_pins $pins $leaf_size $leaf_diameter $leaf_pin_span] {
+        set count {}
+        foreach iterm $group { dict incr count [unit_of [$iterm getInst]] }
+        set unit [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]
         lappend leaves [list $unit [free_leaf $group]]
     }
 }
@@ -266,6 +281,27 @@ foreach {boundary reach} [list [expr {$trunk_columns / 2}] [expr {$trunk_columns
     puts "cts: split at column $boundary, $moved leaves moved to their unit's side"
 }
 
+# A side of a column with fewer leaves than half a branch joins the same
+# side of the column beside it under the same split. Alone it makes a tap
+# and a branch of one or two leaves that arrive 0.3 ns early.
+set side_counts {}
+foreach leaf $leaves column $columns {
+    lassign [[lindex $leaf 1] getAvgXY] found x y
+    dict incr side_counts [list $column [expr {$y >= $trunk_y ? "north" : "south"}]]
+}
+set index 0
+foreach leaf $leaves column $columns {
+    lassign [[lindex $leaf 1] getAvgXY] found x y
+    set side [expr {$y >= $trunk_y ? "north" : "south"}]
+    set sibling [expr {$column ^ 1}]
+    if {[dict get $side_counts [list $column $side]] < $branch_size / 2
+        && [dict exists $side_counts [list $sibling $side]]
+        && [dict get $side_counts [list $sibling $side]] >= $branch_size / 2} {
+        lset columns $index $sibling
+    }
+    incr index
+}
+
 set taps {}
 foreach leaf $leaves column $columns {
     set clock [lindex $leaf 1]
@@ -289,7 +325,7 @@ set trunk_nets [list $root_net]
 set branch_count 0
 set tap_count 0
 proc build_taps {column input} {
-    global taps trunk_y trunk_buffer branch_size branch_diameter tap_size branch_count tap_count trunk_nets
+    global taps trunk_buffer branch_size branch_diameter tap_size branch_count tap_count trunk_nets
     foreach side {north south} {
         if {![dict exists $taps [list $column $side]]} continue
         set branches {}
@@ -304,9 +340,15 @@ proc build_taps {column input} {
             incr branch_count
         }
 
-        # A tap for every tap_size branches, all at the column's trunk point
+        # A tap for every tap_size branches, all at the centre of the side's
+        # leaves. Taps at the trunk put the whole split in y, up to 350 um,
+        # on the tap nets of the leaves near the macro row, and the leaves
+        # that follow their unit at the first split lie up to four columns
+        # away. The way there is on the column's net, whose low resistance
+        # makes it cheap.
+        lassign [centre [dict get $taps [list $column $side]]] tap_x tap_y
         foreach group [split_pins $branches $tap_size 1e6] {
-            set tap [new_cell $trunk_buffer "clock_tap_${column}_${side}_$tap_count" [column_x $column] $trunk_y]
+            set tap [new_cell $trunk_buffer "clock_tap_${column}_${side}_$tap_count" $tap_x $tap_y]
             [$tap findITerm A] connect $input
             set tap_net [new_clock_net "core_clk_tap_${column}_${side}_$tap_count"]
             [$tap findITerm X] connect $tap_net
@@ -333,14 +375,27 @@ proc build_trunk {low high input} {
         if {![has_leaves $from $to]} continue
         set net [new_clock_net "core_clk_trunk_${from}_$to"]
         lappend trunk_nets $net
+
+        # A column's net reaches its taps, so it gets a clkbuf_16 for
+        # every trunk_reach um of span and every tap_size taps, all at the
+        # split point. The centre columns carry up to three times the taps
+        # of the others.
+        if {$to - $from == 1} {
+            build_taps $from $net
+            set tap_pins [$net getITerms]
+            set taps_x [lmap iterm $tap_pins { lindex [$iterm getAvgXY] 1 }]
+            set taps_y [lmap iterm $tap_pins { lindex [$iterm getAvgXY] 2 }]
+            set reach [expr {[tcl::mathfunc::max $x {*}$taps_x] - [tcl::mathfunc::min $x {*}$taps_x] \
+                                 + [tcl::mathfunc::max $trunk_y {*}$taps_y] - [tcl::mathfunc::min $trunk_y {*}$taps_y]}]
+            set count [expr {max(1, int(ceil($reach / ($::trunk_reach * $::dbu))), \
+                                 ([llength $tap_pins] + $::tap_size - 1) / $::tap_size)}]
+        }
         for {set i 0} {$i < $count} {incr i} {
             set driver [new_cell $trunk_buffer "clock_trunk_${from}_${to}_$i" $x $trunk_y]
             [$driver findITerm A] connect $input
             [$driver findITerm X] connect $net
         }
-        if {$to - $from == 1} {
-            build_taps $from $net
-        } else {
+        if {$to - $from > 1} {
             build_trunk $from $to $net
         }
     }

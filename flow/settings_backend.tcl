@@ -32,12 +32,19 @@ set cts_buffer_distance  550
 set trunk_buffer     sky130_fd_sc_hd__clkbuf_16
 set trunk_columns    16
 set trunk_parallel   2
+# Span in um of a column's net per clkbuf_16 driving it. One clkbuf_16
+# keeps a 150 ps edge at tt up to about 650 um of trunk.
+set trunk_reach      650
 # Leaf clusters of at most leaf_size registers within leaf_diameter um
 # (half perimeter), each on one clock gate or copy. An sdlclkp_4 keeps a
 # 150 ps edge at tt up to about 45 fF, which is about 8 registers with
 # their wire.
 set leaf_size        8
 set leaf_diameter    80
+# A register missing from a full leaf cluster lets it span this many um
+# more, which keeps its load and its sdlclkp_4 delay at ss (0.013 ns a
+# register, 0.00087 ns an um) within those of a full cluster
+set leaf_pin_span    15
 set leaf_cell        sky130_fd_sc_hd__sdlclkp_4
 # Branch buffers, each for at most branch_size leaves within
 # branch_diameter um, and a tap for every tap_size branches

@@ -831,12 +831,15 @@ The core_clk tree starts at the pin at the centre of the north edge. A
 clkbuf_16 beside the pin drives the net down to the trunk, which runs along
 the band at the median height of the leaves on met3 and met4, with twice the
 normal width and spacing. The trunk is an equal-length binary tree: each
-split point drives both of its halves, down to 16 columns of 280 um, and each
+split point drives both of its halves, down to 16 columns of 280 um. Each
 column has a tap buffer for the leaves north of the trunk and one for those
-south of it for every four branch clkbuf_16. Each branch drives at most 10
-leaf drivers within 200 um, and each leaf driver drives one cluster of at
-most 8 registers within 80 um directly. The levels from the pin to the
-farthest sink, about 2.83 mm of wire away, are given in the following table.
+south of it for every four branch clkbuf_16, and its net has one clkbuf_16
+for every four taps or 650 um of span. Each branch drives at most 10 leaf
+drivers within 200 um, and each leaf driver drives one cluster of at most 8
+registers directly. A cluster of 8 spans at most 80 um, and each register
+fewer allows 15 um more, which holds every leaf to the load of a full one.
+The levels from the pin to the farthest sink, about 2.83 mm of wire away,
+are given in the following table.
 Delays are taken from the Liberty at ss (100 C, 1.60 V) and slews at tt,
 with the fitted clock wire RC of run r11 at ss for the trunk, tap and branch
 nets and the signal wire RC for the leaf nets. Each delay includes the Elmore delay of
@@ -859,8 +862,12 @@ Leaf (clock gate)               sdlclkp_4       36         90         0.449     
 
 The floor at ss is therefore about 3.26 ns against the 3.5 ns target, and
 the tree has no level to spare. The tree stage's estimate on the placed
-design (run r16) gave 3.64 ns, because taps and branches away from the
-trunk carry more wire than the table assumes. A single clkbuf_16 keeps a
+design of run r18 gave 3.40 ns and a skew of 0.48 ns (run r20). The taps
+stand at the centre of the leaves of their side of the column, so most of
+the split in y lies on the column's net, whose wide wire has a low
+resistance, and a tap net reaches out from the middle of its side. The table
+keeps that wire in the tap's row. A
+single clkbuf_16 keeps a
 150 ps edge at tt only up to about 0.13 pF, which is about 650 um of trunk,
 so each half of the
 band (1.12 mm, 0.2 pF) is driven by two clkbuf_16 on one net rather than by a
@@ -872,9 +879,10 @@ Every leaf driver is the clock gate cell sky130_fd_sc_hd__sdlclkp_4 at the
 same load, so gated and free registers arrive together. A clock gate of the
 RTL is copied beside each cluster of its registers, and every copy takes the
 original's GATE and SCE nets (``scan_en``), so it is the same enable in
-function and in scan. Free registers are clustered by unit and place, and
-each cluster gets an sdlclkp_4 with GATE tied high and SCE tied low, which
-passes the clock unchanged. Each SRAM's ``clk0`` is a leaf of its own
+function and in scan. Free registers are clustered by place across units
+within each half of the first split, so that the remainders of units fill
+each other's clusters. Each cluster gets an sdlclkp_4 with GATE tied high
+and SCE tied low, which passes the clock unchanged. Each SRAM's ``clk0`` is a leaf of its own
 beside the pin. Port 1 of each macro is unused and its ``clk1`` is tied
 high, so that both of port 1's enables stay off.
 
@@ -883,7 +891,9 @@ leaves, so that no unit's registers hang on both halves and lose the common
 path's OCV credit (the plan review, case R36). At the quarter splits only
 the leaves in the column next to the split follow their unit, since whole
 units moved there put leaves up to 1 mm from their tap. Deeper splits follow
-the place of each leaf.
+the place of each leaf. A side of a column with fewer than five leaves joins
+the same side of its neighbour under the same eighth split, since a tap or
+branch of one or two leaves arrives about 0.3 ns early.
 
 axi_clk is generated on the divider's clock gate (section 2.1). Like every
 gate, the divider is copied beside each cluster of its registers, and every

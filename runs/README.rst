@@ -28,6 +28,7 @@ r15  ECO in both modes          sign-off        +0.331    0.000     +0.097     0
 r16  core_clk tree by budget    clock tree      -0.166    -1.166    -1.798     not run      --   --
 r17  units into their boxes     placement       --        --        --         not run      --   --
 r19  axi_clk hold, scan paths   clock tree      +0.593    0.000     --         not run      --   --
+r20  core_clk tree balanced     clock tree      -0.034    -0.092    +0.101     not run      --   --
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
 The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
@@ -38,7 +39,8 @@ The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
 ``r11_release_signoff.rst``, ``r12_fitted_rc_trials.rst``,
 ``r13_clean_signoff.rst``, ``r14_clean_signoff.rst``,
 ``r15_eco_signoff.rst``, ``r16_core_clock_trunk_trials.rst``,
-``r17_unit_placement_trials.rst`` and ``r19_axi_hold_trials.rst``. The r16
+``r17_unit_placement_trials.rst``, ``r19_axi_hold_trials.rst`` and
+``r20_clock_balance_trials.rst``. The r16
 figures are the clock-tree stage's own two-corner table, whose axi_clk hold
 at ff is distorted by the generated clock (see its record). The r04 timing
 is that of the global-route repair, and its DRC column is the detailed router's own marker count. The r05 figures
@@ -86,3 +88,8 @@ on to commit f922689, whose changes leave the inputs of those stages as they
 were, and ``make signoff SIGNOFF_FLAGS=--record`` ran the ECO, fill and the
 sign-off (record, section 2). Its record also holds the ECO trials on r14's
 routed database that led to it.
+
+r20 is the set of trials of the tree stage alone on r18's scan database. Its
+figures are the stage's own two-corner table after repair, core_clk setup
+at ss and core_clk hold, since hold into axi_clk is left to single-corner
+timing (run r19).

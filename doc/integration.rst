@@ -20,12 +20,20 @@ an AXI4-Lite port holds the configuration. The function, the ports and the
 registers are given in the GimbalRing-SSW specification and the GimbalRing-SSW
 interface specification.
 
-These notes describe release 1.0, with the macro row on the south edge of
-the block and core_clk entering at the centre of the north edge. Its figures
-come from run r11, ``make signoff`` from a clean checkout of commit
-``fef57a8``. Figures of run r07, which had the macro row across the middle of
-the strip, are given beside them where they show the change. The block is not
-signed off (section 11).
+These notes describe release 1.1. Its figures come from run r18, ``make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` in a fresh clone with an
+empty build folder. The stages up to routing ran at commit ``f6d3bb4``, and
+the ECO, fill, the sign-off and the own checks at commit ``a02fb27`` in the
+same clone. That commit changes only the ECO stage, so the earlier stages
+were not run again. Figures of release 1.0 (run r11, commit ``fef57a8``) are
+given beside them where they show a change. The block is not signed off
+(section 11).
+
+Against release 1.0 the block's ports, pin positions and budgets are
+unchanged, and so is the interface. What changed inside is the core_clk tree,
+which is now built to a level budget, the source of axi_clk, port 1 and the
+read data pins of the SRAMs, the centre gap of the macro row, and the ECO
+stage, which repairs the routed layout before the hand-off.
 
 2 Placement and Outline
 =======================
@@ -38,16 +46,15 @@ west. The planned outline is given in the following table.
 ===============================  ================================  ==================================
 Item                             Plan                              Release run
 ===============================  ================================  ==================================
-Die                              about 4,505 x 1,142 um            4,505.24 x 1,142.40 um (r11)
+Die                              about 4,505 x 1,142 um            4,505.24 x 1,142.40 um (r18)
 Core                             about 4,485 x 1,121 um, 412 rows  4,485.00 x 1,120.64 um, 412 rows
 Die area                         at most 5,160,000 um2             5,146,786 um2
-Utilization (cells, taps, SRAM)  46%                               45.98% at the floorplan
+Utilization (cells, taps, SRAM)  46%                               46.13% at the floorplan
 ===============================  ================================  ==================================
 
 The six SRAM macros stand in one row on the south edge of the core, with port
 0 facing north into the logic band above them. Their order from west to east
-is given in the following table. Port-0 channels and the centre gap hold cells
-and the south-edge pins, and tie gaps hold neither.
+is given in the following table.
 
 ==================  ===========  ==========
 Item                Orientation  Width (um)
@@ -58,7 +65,7 @@ Tie gap                          30
 ``u_terr0``         R180         683.10
 Port-0 channel                   80
 ``u_rerr0``         MX           683.10
-Centre gap                       about 450
+Centre gap                       453.04
 ``u_rerr1``         R180         683.10
 Port-0 channel                   80
 ``u_terr1``         MX           683.10
@@ -67,16 +74,35 @@ Tie gap                          30
 End channel                      60
 ==================  ===========  ==========
 
+The port-0 channels hold the write pins, clock, repair and port buffers, and
+the end channels clock and repair buffers. Tie gaps hold no cells. The
+centre gap holds the result pins, and a soft blockage covers it from 40 um
+above the core's south edge up to the macro tops. Below the blockage stand
+the result link's output stage and the port buffers of ``res_*`` and
+``rst_core_n``, and no other logic is meant to stand in the gap, while
+repair and clock buffers may. On the final layout of run r18 the unit
+placement check still finds 44 other logic cells there (section 11).
+
+Each of the 192 used ``dout0`` pins of the six macros drives a
+sky130_fd_sc_hd__buf_4 of its own, placed by the floorplan stage within 15 um
+of wire of the pin and fixed there, so that each output carries one input and
+a few microns of wire against its pin limit of 27.56 fF. Port 1 of each macro
+is unused. Its ``csb1`` and ``clk1`` are both tied high, which holds its word-
+line and sense enables off from power-up (GimbalRing-SSW Specification,
+section 5, and GimbalRing-SSW Design Review, R37). None of this reaches the
+block's ports.
+
 3 Pins and Budgets
 ==================
 
 Pins on the north and south edges are on met2, and pins on the west and east
 edges on met3. The exact positions are those of the abstract LEF of the
-release (section 10). The ports are grouped by edge in the following table.
-Budgets are the external delays that the chip may use, in ns, counted from the
-clock edge as it arrives at the block's port registers (their mean arrival),
-so the block's clock insertion delay is not part of them. Inputs are modelled
-as driven by sky130_fd_sc_hd__buf_4, and outputs as loaded with 10 fF.
+release (section 10), and they are the same as in release 1.0. The ports are
+grouped by edge in the following table. Budgets are the external delays that
+the chip may use, in ns, counted from the clock edge as it arrives at the
+block's port registers (their mean arrival), so the block's clock insertion
+delay is not part of them. Inputs are modelled as driven by
+sky130_fd_sc_hd__buf_4, and outputs as loaded with 10 fF.
 
 ======  ====================================  ===========================================  ==========  ===================
 Edge    Position                              Ports                                        Clock       Budget (ns)
@@ -108,47 +134,73 @@ The block has five clock inputs and one clock made inside it, listed in the
 following table. Setup uncertainty is 3% of each period and hold uncertainty
 0.05 ns.
 
-============  ==================  ===========  ============  =========================================
-Clock         Source              Frequency    Timed period  Relation
-============  ==================  ===========  ============  =========================================
-core_clk      port ``core_clk``   80 MHz       12.50 ns      reference
-axi_clk       clock gate          40 MHz       25.00 ns      synchronous 2:1 to core_clk, timed both
-              ``u_clock_div2``                               ways
-rclk0..rclk3  ports ``rclkN``     70 to 78     12.82 ns      asynchronous to core_clk and to each
-                                  MHz                        other
-scan_clk      port ``core_clk``   20 MHz       50.00 ns      the only clock in shift mode
-============  ==================  ===========  ============  =========================================
+============  ======================  ===========  ============  =========================================
+Clock         Source                  Frequency    Timed period  Relation
+============  ======================  ===========  ============  =========================================
+core_clk      port ``core_clk``       80 MHz       12.50 ns      reference
+axi_clk       clock gate              40 MHz       25.00 ns      synchronous 2:1 to core_clk, timed both
+              ``u_clock_div2`` and                               ways
+              14 phase gates
+rclk0..rclk3  ports ``rclkN``         70 to 78     12.82 ns      asynchronous to core_clk and to each
+                                      MHz                        other
+scan_clk      port ``core_clk``       20 MHz       50.00 ns      the only clock in shift mode
+============  ======================  ===========  ============  =========================================
 
-axi_clk is not a divider register. It is a clock gate on core_clk whose enable
-toggles every core cycle, so axi_clk is a branch of the core_clk tree with one
-gate's delay and is balanced with it. Each axi_clk pulse is high from a
-core_clk rising edge to the next falling edge and low for the three half
-periods that follow. In shift mode ``scan_en`` holds the gate open. The AXI
-master runs on core_clk and uses ``axi_phase`` as its enable. ``axi_phase`` is
-high in the core_clk cycle that ends on an axi_clk rising edge, so the master
-samples and drives the AXI ports only in those cycles. During a core reset
-axi_clk and ``axi_phase`` stay low.
+axi_clk is not a divider register. It is made by clock gates on core_clk, so
+it is a branch of the core_clk tree and is balanced with it. The divider is a
+gate whose enable toggles every core cycle. The register port's gated groups
+(write address, write data, read address and the eleven configuration groups)
+each have a phase gate of their own on core_clk, whose enable is the group's
+enable ANDed with ``axi_phase``, so it passes the same core_clk high phases
+as the divider. axi_clk is generated on the output of every copy of these 15
+gates (GimbalRing-SSW Specification, section 2.1, and GimbalRing-SSW Design
+Review, R35). In release 1.0 these groups were gated on axi_clk behind the
+divider, and their registers passed two gates. Each axi_clk pulse is high
+from a core_clk rising edge to the next falling edge and low for the three
+half periods that follow. In shift mode ``scan_en`` holds every gate open.
+The AXI master runs on core_clk and uses ``axi_phase`` as its enable.
+``axi_phase`` is high in the core_clk cycle that ends on an axi_clk rising
+edge, so the master samples and drives the AXI ports only in those cycles.
+During a core reset axi_clk and ``axi_phase`` stay low.
 
-Every rclk tree is local to its lane group, and the core_clk tree starts at the
-north-edge pin. The Liberty models carry each clock pin's insertion delay
+The core_clk tree starts at the pin at the centre of the north edge and is
+built to the level budget of the GimbalRing-SSW Specification, section 7.5.
+A clkbuf_16 beside the pin drives an equal-length binary trunk along the band
+on met3 and met4. Each half of the trunk is driven by two clkbuf_16 in
+parallel on one net, and the trunk splits down to 16 columns of 280 um. Each
+column has taps for the leaves north and south of the trunk, and each tap
+drives one level of branch clkbuf_16. Every leaf driver is a
+sky130_fd_sc_hd__sdlclkp_4 with at most 8 registers. A clock gate of the RTL
+is copied beside each cluster of its registers with the original's enable,
+and free clusters get the same cell with GATE tied high, so gated and free
+registers pass the same number of levels. Each SRAM's ``clk0`` is a leaf of
+its own. In run r18 the tree has 2,822 leaf drivers (1,836 of them free, 865
+copies of the 121 gates), 112 taps and 411 branch buffers. Every rclk tree is
+local to its lane group.
+
+The Liberty models carry each clock pin's insertion delay
 (``max_clock_tree_path`` and ``min_clock_tree_path``), and the chip tree must
-be balanced to the block's registers with them. The clock targets and results
-are given in the following table, as skew and insertion delay at ss.
+be balanced to the block's registers with them. In the models of release 1.1
+the core_clk pin's clock tree path on a rising edge runs from 2.520 to
+3.315 ns at ss, 1.409 to 1.867 ns at tt and 0.936 to 1.245 ns at ff. The
+clock targets and results are given in the following table, as skew and
+insertion delay from the own clock report (GimbalRing-SSW Own Checks,
+section 4) on the sign-off's parasitics.
 
-============  ===============  ==================================  ===================
-Clock         Target (ns)      Release run (ns)                    Run r07 (ns)
-============  ===============  ==================================  ===================
-core_clk      0.6, 3.5         1.925, 5.879 (r11, miss)            1.215, 5.649
-axi_clk       0.6, 3.5         0.758, 5.043 (r11, miss)            2.228, 9.385
-rclk0..rclk3  0.5, 3.0         0.466, 2.161 worst (r11)            0.605, 2.058 worst
-============  ===============  ==================================  ===================
+============  ===========  ==================  ==================  ==================
+Clock         Target (ns)  Run r18, ss (ns)    Run r18, ff (ns)    Run r11, ss (ns)
+============  ===========  ==================  ==================  ==================
+core_clk      0.6, 3.5     0.831, 3.555        0.323, 1.333        1.925, 5.879
+axi_clk       0.6, 3.5     0.493, 3.411        0.185, 1.273        0.758, 5.043
+rclk0..rclk3  0.5, 3.0     0.265, 2.369 worst  0.103, 0.868 worst  0.466, 2.161 worst
+============  ===========  ==================  ==================  ==================
 
-Run r07 has core_clk at the south edge and axi_clk from a divider register
-(GimbalRing-SSW Design Review, R16 and R17). In run r11 the core_clk and
-axi_clk trees still miss, because the flow spaced their stages by a wire
-estimate about half the extracted RC (README, section 2). The latest
-core_clk sink is ``u_sched1``'s clock, behind a buffer of its own at the east
-end of the row.
+In run r18 core_clk misses its targets at ss by 0.231 ns of skew and
+0.055 ns of insertion, and meets them at ff. axi_clk and every rclk meet
+theirs at both corners. Every core_clk and axi_clk register is eight levels
+from the pin, gated or free, and the level budget puts the farthest sink at
+about 3.26 ns at ss (GimbalRing-SSW Specification, section 7.5). Against run
+r11 the core_clk insertion at ss fell by 2.3 ns and its skew by 1.1 ns.
 
 5 Resets
 ========
@@ -174,7 +226,9 @@ The release of each reset needs its clock running. axi_clk runs only while
 ``rst_core_n`` is high, so the release of ``rst_axi_n`` takes effect once
 axi_clk starts. The chip should use the power-on sequence of the four-state
 reset simulation, in which no control output is unknown after reset on the
-RTL and on the final netlist (runs r07 and r11):
+RTL (runs r11 and r18) and on the final netlist of run r11. On the final
+netlist of run r18 every control output is known except ``scan_out``, which
+is unknown from the first sampled cycle on (section 11):
 
 1. Assert all six resets together, with core_clk and the four rclk running.
 2. Hold them for at least 20 core_clk cycles.
@@ -202,20 +256,22 @@ Port               Dir  Use
 
 Shift runs at 20 MHz with scan_clk on the ``core_clk`` port. With
 ``test_mode`` high a clock mux in front of each rclk tree selects core_clk, so
-the rclk pins are free, and ``scan_en`` holds the axi_clk gate open. Lockup
+the rclk pins are free, and ``scan_en`` holds every clock gate open. Lockup
 latches join the chains where they cross clock branches. The chains are given
-in the following table.
+in the following table, from the scan stage's report. The final netlist holds
+the same counts.
 
 ==============================  ==================================  ===========================
-Item                            Release run                         Run r07
+Item                            Run r18                             Run r11
 ==============================  ==================================  ===========================
-Scan flops                      11,419 (r11)                        11,420
+Scan flops                      11,419                              11,419
 Flops per chain                 1,427 or 1,428                      1,427 or 1,428
-Lockup latches                  141                                 154
+Lockup latches                  172                                 141
 Shift through every chain       8 of 8 on the final netlist         8 of 8 on the final netlist
 ==============================  ==================================  ===========================
 
-The chain order is written by the scan stage to ``build/flow/scan_chains.txt``.
+The chain order is written by the scan stage to
+``build/flow/scan_chains.txt``.
 
 7 Power
 =======
@@ -226,12 +282,12 @@ straps (1.6 um wide, 55.2 um pitch) join them, and the met5 straps cross the
 macros and join their met4 supply pins. The straps are given in the following
 table.
 
-=====  =====  ==========  ==========  ==================================  ==================
-Net    Layer  Width (um)  Pitch (um)  Straps in the release run           Straps in run r07
-=====  =====  ==========  ==========  ==================================  ==================
-VDD    met5   1.6         27.2        41 (r11)                            43
-VSS    met5   1.6         27.2        41 (r11)                            44
-=====  =====  ==========  ==========  ==================================  ==================
+=====  =====  ==========  ==========  ==================================
+Net    Layer  Width (um)  Pitch (um)  Straps in the release run
+=====  =====  ==========  ==========  ==================================
+VDD    met5   1.6         27.2        41 (r18)
+VSS    met5   1.6         27.2        41 (r18)
+=====  =====  ==========  ==========  ==================================
 
 The chip grid must feed both ends of every met5 strap, at the west and east
 edges of the block. The sign-off's static drop analysis places its sources
@@ -240,16 +296,18 @@ figures do not hold for a strap fed at one end only.
 
 The static drop limit is 3% per rail at the typical corner, with the
 workload's activity and the specification's assumption of 8 mW for each SRAM.
-The limit is the block's own share. The drop of
-the chip grid up to the strap ends adds to it and must be budgeted at the
-chip level. The figures are given in the following table.
+The limit is the block's own share. The drop of the chip grid up to the strap
+ends adds to it and must be budgeted at the chip level. The figures are given
+in the following table.
 
 =====================  ==================================  ======================================
-Figure                 Release run                         Run r07
+Figure                 Run r18                             Run r11
 =====================  ==================================  ======================================
-Static drop on VDD     0.86% (15.4 mV, r11)                0.79% (14.2 mV)
-Power at tt            139.2 mW, 23.9 mW in the SRAMs      140.4 mW, 71.9 mW of it in the SRAMs
+Static drop on VDD     0.90% (16.3 mV)                     0.86% (15.4 mV)
+Power at tt            148.9 mW                            139.2 mW, 23.9 mW in the SRAMs
 =====================  ==================================  ======================================
+
+The drop on VSS in run r18 is 0.91% (16.4 mV).
 
 8 Routing Layers
 ================
@@ -292,19 +350,19 @@ Static drop                                    8 mW assumed for each macro
 SRAM power at tt                               the macros' typical view
 =============================================  =========================================================
 
-The read data of every macro is registered at its pins before any use, so no
-port of the block has a path through a macro.
+The read data of every macro is registered behind its pin buffers before any
+use, so no port of the block has a path through a macro.
 
 10 Hand-Off Views
 =================
 
 ``make handoff`` writes the views to ``build/handoff/`` from the database that
-the sign-off takes: the filled layout after the ECO stage
+the sign-off takes, the filled layout after the ECO stage
 (``build/flow/final.odb``). Release 1.0 (run r11) took the layout ahead of
 the ECO, which did not route then. The Makefile variable ``SIGNOFF_DB``
 selects the database for the hand-off and the own checks, and the sign-off
-configuration names the same files. The views are
-listed in the following table. None of them is committed.
+configuration names the same files. The views are listed in the following
+table. None of them is committed.
 
 ================================  ====================================================================
 File                              Content
@@ -327,23 +385,32 @@ ff) and the kit's via resistances, as the sign-off extracts. The SDC files are
 written by the timer after reading the constraints on the routed layout, so
 they need none of the flow's scripts. The timer reads them without the
 inputs' driving cell (``sky130_fd_sc_hd__buf_4``), because the timing model
-would otherwise count that cell's delay into every arc from an input port;
-each SDC view carries the ``set_driving_cell`` line again at its end. The
+would otherwise count that cell's delay into every arc from an input port.
+Each SDC view carries the ``set_driving_cell`` line again at its end. The
 views of release 1.0 (run r11) were written with the driving cell in the
-models. Their port delays refer to the register
-nearest the mean clock arrival (``-reference_pin``), as the block was timed.
+models. Their port delays refer to the register nearest the mean clock
+arrival (``-reference_pin``), as the block was timed.
 
-The views are made by the command and commit given in the following table.
+The views are made by the commands and commits given in the following table.
 
-=================================  ==================================  ====================================
-Item                               Release                             Test on the layout of run r07
-=================================  ==================================  ====================================
-Commit                             ``fef57a8`` (run r11)               ``65a0355``
-Command                            ``make signoff``, then              ``make -j3 handoff THREADS=1``
-                                   ``make handoff``
-Layout                             release floorplan                   macro row across the middle
-Time                               about 5 minutes                     399 s
-=================================  ==================================  ====================================
+=================================  ==========================================  ==================================
+Item                               Release 1.1                                 Release 1.0
+=================================  ==========================================  ==================================
+Run                                r18                                         r11
+Commit                             ``f6d3bb4`` up to routing, ``a02fb27``      ``fef57a8``
+                                   from the ECO on
+Command                            ``make signoff SIGNOFF_FLAGS=--record       ``make signoff``, then
+                                   SIGNOFF_JOBS=12``, then ``make -j3          ``make handoff``
+                                   handoff THREADS=1``
+Layout                             filled, after the ECO                       filled, ahead of the ECO
+Time of the hand-off               289 s                                       about 5 minutes
+=================================  ==========================================  ==================================
+
+The first ECO of run r18, at commit ``f6d3bb4``, stopped in its placement
+check, because the route stage's antenna diodes abut three clock leaf tie
+cells that only the tie padding counts. Commit ``a02fb27`` checks without the
+padding, as the route stage does, and the run went on from the routed
+database.
 
 10.1 Gray-Bus Report
 --------------------
@@ -358,75 +425,128 @@ hand-off, while a report that cannot be made does. The worst figures are given
 in the following table.
 
 =======  ==========================================  ============================================
-Corner   Release run, r11 (delay, skew in ns)        Layout of run r07 (delay, skew in ns)
+Corner   Run r18 (delay, skew in ns)                 Run r11 (delay, skew in ns)
 =======  ==========================================  ============================================
-ss       2.198, 1.112 (two buses over 1.0 ns skew)   6.015, 1.313 (two buses over 1.0 ns skew)
-tt       1.073, 0.532                                2.914, 0.789
-ff       0.709, 0.349                                1.965, 0.537
+ss       2.360, 0.324                                2.198, 1.112 (two buses over 1.0 ns skew)
+tt       1.155, 0.175                                1.073, 0.532
+ff       0.758, 0.124                                0.709, 0.349
 =======  ==========================================  ============================================
 
-The report of run r11 (``make handoff`` on its layout) reads::
+Every bus of run r18 passes at every corner. The worst delay and the worst
+skew at ss are both on ``u_lane3``'s read pointer. After each shift-mode hold
+repair every bit of a pointer bus now gets the delay cells of its slowest bit
+(GimbalRing-SSW Specification, section 7.6), which the flow of run r11 did not
+do. The report of run r18 (``make -j3 handoff THREADS=1`` on its layout)
+reads::
 
+    INFO  database: build/flow/final.odb
+    INFO  parasitics: build/handoff/gimbalring_ss_100C_1v60.spef (slow)
+    INFO  parasitics: build/handoff/gimbalring_tt_025C_1v80.spef (typical)
+    INFO  parasitics: build/handoff/gimbalring_ff_n40C_1v95.spef (fast)
+    INFO  clocks: propagated
+    INFO  limits: datapath delay 8.0 ns, bit-to-bit skew 1.0 ns
     verdict lane     bus            corner    delay_ns   skew_ns
-    PASS  u_lane0  write_pointer  slow         0.910     0.088
-    PASS  u_lane0  write_pointer  typical      0.455     0.052
-    PASS  u_lane0  write_pointer  fast         0.292     0.040
-    FAIL  u_lane0  read_pointer   slow         2.065     1.058
-    PASS  u_lane0  read_pointer   typical      1.001     0.469
-    PASS  u_lane0  read_pointer   fast         0.648     0.302
-    PASS  u_lane1  write_pointer  slow         0.952     0.115
-    PASS  u_lane1  write_pointer  typical      0.482     0.074
-    PASS  u_lane1  write_pointer  fast         0.310     0.055
-    PASS  u_lane1  read_pointer   slow         0.977     0.144
-    PASS  u_lane1  read_pointer   typical      0.504     0.096
-    PASS  u_lane1  read_pointer   fast         0.327     0.072
-    PASS  u_lane2  write_pointer  slow         2.198     0.163
-    PASS  u_lane2  write_pointer  typical      1.073     0.086
-    PASS  u_lane2  write_pointer  fast         0.709     0.070
-    PASS  u_lane2  read_pointer   slow         0.990     0.157
-    PASS  u_lane2  read_pointer   typical      0.512     0.104
-    PASS  u_lane2  read_pointer   fast         0.332     0.078
-    FAIL  u_lane3  write_pointer  slow         2.035     1.112
-    PASS  u_lane3  write_pointer  typical      0.990     0.532
-    PASS  u_lane3  write_pointer  fast         0.639     0.349
-    PASS  u_lane3  read_pointer   slow         0.952     0.146
-    PASS  u_lane3  read_pointer   typical      0.493     0.097
-    PASS  u_lane3  read_pointer   fast         0.322     0.072
+    PASS  u_lane0  write_pointer  slow         0.939     0.111
+    PASS  u_lane0  write_pointer  typical      0.486     0.081
+    PASS  u_lane0  write_pointer  fast         0.318     0.061
+    PASS  u_lane0  read_pointer   slow         2.338     0.320
+    PASS  u_lane0  read_pointer   typical      1.152     0.175
+    PASS  u_lane0  read_pointer   fast         0.757     0.124
+    PASS  u_lane1  write_pointer  slow         2.198     0.160
+    PASS  u_lane1  write_pointer  typical      1.077     0.088
+    PASS  u_lane1  write_pointer  fast         0.714     0.071
+    PASS  u_lane1  read_pointer   slow         0.965     0.167
+    PASS  u_lane1  read_pointer   typical      0.495     0.108
+    PASS  u_lane1  read_pointer   fast         0.321     0.075
+    PASS  u_lane2  write_pointer  slow         0.930     0.110
+    PASS  u_lane2  write_pointer  typical      0.475     0.076
+    PASS  u_lane2  write_pointer  fast         0.310     0.055
+    PASS  u_lane2  read_pointer   slow         2.307     0.300
+    PASS  u_lane2  read_pointer   typical      1.136     0.164
+    PASS  u_lane2  read_pointer   fast         0.749     0.121
+    PASS  u_lane3  write_pointer  slow         0.966     0.200
+    PASS  u_lane3  write_pointer  typical      0.506     0.130
+    PASS  u_lane3  write_pointer  fast         0.332     0.093
+    PASS  u_lane3  read_pointer   slow         2.360     0.324
+    PASS  u_lane3  read_pointer   typical      1.155     0.171
+    PASS  u_lane3  read_pointer   fast         0.758     0.120
+    PASS
+
+10.2 Lane-Frequency Run
+-----------------------
+
+The hand-off asks for a testbench run with each lane clock at a different
+frequency (70.00, 78.00, 70.05 and 74.00 MHz), without elastic-buffer
+overflow or underflow and within the turnaround bound of 80 core cycles.
+``make lane-frequency NETLIST=build/flow/final.v`` runs it on the final
+netlist with the kit's cell and SRAM models. The results of run r18 are given
+in the following table.
+
+======================================  ==================
+Figure                                  Run r18
+======================================  ==================
+Worst turnaround (core cycles)          54 of at most 80
+Elastic-buffer errors                   0
+Packets received                        120
+Build and run                           155 s and 55 s
+Result                                  PASS
+======================================  ==================
 
 11 Open Items
 =============
 
-The design is not signed off. The items that are open are listed in the
+The design is not signed off. The sign-off of run r18 ends ``SIGNOFF FAIL``
+with 27 checks passed, slack failed and electrical open. Its slack check
+failed on one path that the pending list did not then hold. DRC and LVS pass
+with the SRAMs as black boxes. The items that are open are listed in the
 following table, with the run that gives their figure. The keys of
 ``signoff/pending`` are given where an item stands there.
 
 =======================================  ====================================================  =========  =========================
 Item                                     Figure                                                Run        Key
 =======================================  ====================================================  =========  =========================
-Setup in functional mode at ss           -2.846 ns, 373 endpoints                              r11        ``gimbalring:slack``
-Recovery at ss                           -0.148 ns, 14 endpoints (core reset into ``u_regs``)  r11        ``gimbalring:slack``
-Hold at ff, both modes                   -0.046 ns, 20 ``u_filter1`` coefficient registers     r11        ``gimbalring:slack``
-Slew and capacitance at ss               10,757 and 907 pins over                              r11        ``gimbalring:electrical``
-Clock trees                              section 4                                             r11        ``clock-trees``
-Clock slew at tt                         over 150 ps on 3,475 of 11,560 clock pins             r11        ``gimbalring:clocks``
-core_clk port registers at ss            0.754 ns from the mean arrival (at most 0.5)          r11        ``gimbalring:clocks``
-Gray-bus skew at ss                      ``u_lane3`` write 1.112 ns, ``u_lane0`` read 1.058    r11        ``gray-buses``
-Antennas on the routed wires             166 nets                                              r11        ``gimbalring:antenna``
-ECO on the routed database               does not route (DRT-1231)                             r05
-RTL comparison, random runs              9 differences in ``res_data`` in cycle 1              r11        ``gimbalring:rtl``
-DRC and LVS of the SRAMs                 insides and density rules not checked, SRAMs as       r11
+Setup in functional mode, rclk1          -3.133 ns at ss (-1.850 at tt, -1.344 at ff), one     r18        ``gimbalring:slack``
+                                         endpoint, ``scan_lockup_1_22`` to
+                                         ``u_lane1/wr_gray[0]_reg/SCD``
+Slew at ss, both modes                   57 pins over 1.5 ns, worst                            r18        ``gimbalring:electrical``
+                                         ``u_regs/u_request_gate/u_icg_2/SCE`` 1.751 ns
+core_clk tree at ss                      0.831 ns of skew, 3.555 ns of insertion (section 4)   r18        ``clock-trees``
+Unit placement                           7 of 10 units more than 50 um outside their boxes     r18        ``unit-placement``
+                                         (worst ``u_wseq1``, 1,527 um), 44 other logic cells
+                                         in the centre gap
+Reset simulation on the final netlist    ``scan_out`` unknown from cycle 0 of 400, every       r18        none
+                                         other control output known
+Surviving mutants                        3 (CORDIC queue, ``u_pes1.a_strong``), within the     r18
+                                         sign-off's bar
+DRC and LVS of the SRAMs                 insides and density rules not checked, SRAMs as       r18
                                          black boxes in LVS
-Surviving mutants                        3 (CORDIC queue full, ``u_pes1.a_strong``)            r11
 Capture with ``test_mode`` high          not constrained, only shift and functional modes      none
 Scan chain order                         not a hand-off view (section 6)                       none
 Sign-off configuration                   names ``build/flow/final.odb`` itself, apart from     none
                                          ``SIGNOFF_DB``
 =======================================  ====================================================  =========  =========================
 
-Against run r07, the move of the macro row to the south edge removed the
-detours round the row, and with them most of the setup, recovery, shift-hold
-and Gray-bus misses. What is left comes mainly from the flow's wire estimate,
-which is about half the extracted RC (README, section 2). The design is about
-2.5 times the size first planned (specification, section 7.8). It meets the
-sign-off's size check, which allows 1.5 times the locked ceiling of 76,000
-cells.
+The rclk1 miss is a scan path in functional mode, from a lockup latch that
+scan stitching put on axi_clk to the scan input of a lane 1 register. The
+functional constraints bounded only the crossings between core_clk and each
+rclk, so this path was timed as a synchronous one between two unrelated
+clocks (run r19). In the sign-off's worst path their nearest edges lie 10 ps
+apart. The path is idle in functional mode and does not reach a port. The fix
+bounds axi_clk to and from each rclk like core_clk, with 8 ns of datapath and
+no hold check. It was committed after the release and has not yet been run.
+Every other setup and hold path of run r18 passes, the worst at +0.060 ns of
+setup at ss and +0.093 ns of hold at ff.
+
+Of the pins over the slew limit, 42 are the scan enables of the copies of
+the divider's gate and of the register port's phase gates, up to 1.751 ns.
+The others are one net in ``u_pes0`` and antenna diodes, up to 1.558 ns. No
+pin is over its capacitance limit, and the SRAM outputs that run r15 left
+over it now drive their own buffers.
+
+Against release 1.0, run r18 closes the recovery and hold misses, the
+antennas, the clock slew at tt, the skew of the core_clk port registers, the
+Gray-bus skew and the RTL comparison. The ECO stage now repairs the routed
+layout in both modes and routes the whole block again from its guides, which
+took 6,063 s in run r18. The design is about 2.5 times the size first planned
+(specification, section 7.8). It meets the sign-off's size check, which
+allows 1.5 times the locked ceiling of 76,000 cells.

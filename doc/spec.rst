@@ -619,12 +619,12 @@ at its first iteration (GPL-0304). A second global placement around the units
 held fixed in their boxes stalled at an overflow of 0.43 and diverged
 (GPL-0305). The bands of run r09 stopped in legalization.
 
-The place stage therefore runs the timing-driven global placement once and
-then spreads each unit's cells evenly over the unit's box given in the
-following table, by their rank in x and in y, so that their order is kept.
-Other cells that lie in a box step out over its nearest edge, and
-legalization settles both. Boxes hold about a third of their area in cells
-and leave channels of at least 30 um for clock and repair buffers.
+Spreading each unit's cells over its box after the timing-driven global
+placement, by their rank in x and in y, gave no legal placement either
+(run r17), so the place stage holds no unit to its box. The boxes, given in
+the following table, are the places that the unit check measures each unit
+against. They hold about a third of their area in cells and leave channels
+of at least 30 um for clock and repair buffers.
 
 ===============  ============================  ==============================================
 Unit             Box x0, y0 to x1, y1 (um)     Reason

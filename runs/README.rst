@@ -27,6 +27,7 @@ r14  leaf buffers, antennas     sign-off        -0.324    -0.324    -0.060     0
 r15  ECO in both modes          sign-off        +0.331    0.000     +0.097     0            0    876,586
 r16  core_clk tree by budget    clock tree      -0.166    -1.166    -1.798     not run      --   --
 r17  units into their boxes     placement       --        --        --         not run      --   --
+r18  release 1.1, tree budget   sign-off        -3.133    -3.133    +0.093     0            0    925,347
 r19  axi_clk hold, scan paths   clock tree      +0.593    0.000     --         not run      --   --
 r20  core_clk tree balanced     clock tree      -0.034    -0.092    +0.101     not run      --   --
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
@@ -39,7 +40,8 @@ The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
 ``r11_release_signoff.rst``, ``r12_fitted_rc_trials.rst``,
 ``r13_clean_signoff.rst``, ``r14_clean_signoff.rst``,
 ``r15_eco_signoff.rst``, ``r16_core_clock_trunk_trials.rst``,
-``r17_unit_placement_trials.rst``, ``r19_axi_hold_trials.rst`` and
+``r17_unit_placement_trials.rst``, ``r18_release_signoff.rst``,
+``r19_axi_hold_trials.rst`` and
 ``r20_clock_balance_trials.rst``. The r16
 figures are the clock-tree stage's own two-corner table, whose axi_clk hold
 at ff is distorted by the generated clock (see its record). The r04 timing

@@ -40,12 +40,14 @@ elastic-buffer error in this run.
 --------
 
 The results are given in the following table. The first two rows were run at
-commit ``d0f7c2e``, on the RTL and on the final netlist of run r07. The last
-row but one is the final netlist of run r11 (commit ``fef57a8``, the release
-run), whose RTL has the divider as a clock gate (review R16). The last row
-is the final netlist of run r15 (commit ``f922689``), after the ECO. The gate lets axi_clk
+commit ``d0f7c2e``, on the RTL and on the final netlist of run r07. The
+third row is the final netlist of run r11 (commit ``fef57a8``, release 1.0),
+whose RTL has the divider as a clock gate (review R16). The gate lets axi_clk
 rise with core_clk rather than a few simulation steps after it, which moves
-the turnaround by one core cycle against r07.
+the turnaround by one core cycle against r07. The fourth row is the final
+netlist of run r15 (commit ``f922689``), after the ECO, and the last that of
+run r18 (release 1.1, commit ``a02fb27`` for the ECO onward), with the
+register port's phase gates (review R35).
 
 ===============================  ==========  ========  =================  =========  ======
 Design                           Build (s)   Run (s)   turnaround_cycles  eb_errors  Result
@@ -54,6 +56,7 @@ RTL at ``d0f7c2e``               40          1         53                 0     
 Final netlist of r07             159         31        53                 0          PASS
 Final netlist of r11             191         30        54                 0          PASS
 Final netlist of r15             168         25        54                 0          PASS
+Final netlist of r18             155         55        54                 0          PASS
 ===============================  ==========  ========  =================  =========  ======
 
 The bench's lines of the r11 netlist run::

@@ -44,17 +44,17 @@ Both trials ran the tree stage on r18's scan database at 3 threads. The
 single-corner figures were read from the trial's database with placement
 parasitics and one corner loaded.
 
-=====================================  ===============  ===============  ===============
-Tree stage, after repair                r18              Trial 1          Trial 2
-=====================================  ===============  ===============  ===============
-axi_clk setup at ss, two corners        -2.761 ns        -0.069 ns        +0.593 ns
-core_clk setup at ss, two corners       -1.720 ns (42)   -0.077 ns (4)    -0.077 ns (3)
-rclk1 setup at ss and ff                -3.020, -3.161   +4.249, +5.485   +4.249, +5.485
-Hold endpoints the repair chased        998              933              226
-Hold buffers inserted (func pass)       9 (+148 sized)   14 (+149 sized)  169
-Setup at ss, one corner                 not read         not read         -0.18 ns, TNS -0.78
-Hold at ff, one corner                  not read         not read         +0.10 ns (axi_clk +0.11)
-=====================================  ===============  ===============  ===============
+=================================  ==============  ===============  ========================
+Tree stage, after repair           r18             Trial 1          Trial 2
+=================================  ==============  ===============  ========================
+axi_clk setup at ss, two corners   -2.761 ns       -0.069 ns        +0.593 ns
+core_clk setup at ss, two corners  -1.720 ns (42)  -0.077 ns (4)    -0.077 ns (3)
+rclk1 setup at ss and ff           -3.020, -3.161  +4.249, +5.485   +4.249, +5.485
+Hold endpoints the repair chased   998             933              226
+Hold buffers inserted (func pass)  9 (+148 sized)  14 (+149 sized)  169
+Setup at ss, one corner            not read        not read         -0.18 ns, TNS -0.78
+Hold at ff, one corner             not read        not read         +0.10 ns (axi_clk +0.11)
+=================================  ==============  ===============  ========================
 
 The remaining setup miss of trial 2 is on ``u_result/res_data`` registers.
 Nothing here was routed: run r18 carries neither fix, and the next full run

@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 Run r20: core_clk Tree Balanced by Load at Each Level
-====================================================
+=====================================================
 
 1 Cause
 =======

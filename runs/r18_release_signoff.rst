@@ -33,7 +33,8 @@ on one commit.
 Stage times at 8 threads (routing and the ECO at 12) were: synthesis 71 s,
 floorplan 9 s, power grid 7 s, placement 2,352 s, scan 6 s, clock trees
 268 s, routing 3,409 s, ECO 6,063 s (both rounds of routing) and fill 49 s.
-The sign-off command ran at 12 jobs, with ``make -j3 handoff THREADS=1`` and
+The second ``make signoff`` took 9,106 s in all. The sign-off command ran at
+12 jobs, with ``make -j3 handoff THREADS=1`` and
 ``make lane-frequency NETLIST=build/flow/final.v`` beside it.
 
 2 Stages
@@ -102,6 +103,9 @@ net runs to every copy's cluster (18 copies of ``u_regs/u_request_gate``,
 about 20 of the divider's gate). Neither ECO round repaired them. The fix,
 not yet tried, is a scan-enable buffer for each copy or a repair of those
 nets in the tree stage.
+
+With the slack and electrical rows in ``signoff/pending``, ``signoff run
+--only slack,electrical`` on the same layout ends ``OPEN`` for both.
 
 Passed: lock (with the locked limits beside the clone), design, size, bench,
 structure, crossings, equiv, antenna, coverage, mutants (the survivors are

@@ -225,8 +225,13 @@ in its 181 x 199 um box and ``u_lane3/net16100`` 73 pins in its 127 x 93 um
 box, so a tree that reaches every pin is well over the box's half
 perimeter. The first has the same length in the global router's guides
 (1,159 um on ``route_global.odb``), and both have it on the route stage's
-layout, before the ECO. The report counts by span alone, not by a tree's
-length, so it flags such nets.
+layout, before the ECO. The report then counted by the half perimeter
+alone, not by a tree's length, so it flagged such nets.
+
+The report now takes as a net's span the rectilinear minimum spanning tree
+of its pins. On the same final layout it counts 0 nets. The two nets above
+measure 1,330 um of wire against a 1,293 um tree and 786 um against
+775 um, within 3% of the tree.
 
 ``runs/layout.png`` is the final layout (``make picture``).
 

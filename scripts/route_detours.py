@@ -8,11 +8,16 @@
 #        openroad -python -exit scripts/route_detours.py DB --columns Y X0 X1
 #
 # For each signal net, the length of its route (detailed wires, or with
-# --guides the global-route guides) is compared with the half perimeter of
-# its pins' box. A net counts as detoured when its length is over 2.5 times
-# the span plus 200 um and over 500 um. The report prints the count, the
-# extra length and the worst nets. It is a report, not a check: it has no
-# verdict and sign-off does not read it.
+# --guides the global-route guides) is compared with its span: the length of
+# the rectilinear minimum spanning tree over its pins. For two pins that is
+# the half perimeter of their box; for more pins it is a tree that joins
+# them all, at most 1.5 times the shortest such tree, where the half
+# perimeter of the pins' box is less than any tree (a net of 73 pins spread
+# over a box has a route several times its half perimeter with no detour).
+# A net counts as detoured when its length is over 2.5 times the span plus
+# 200 um and over 500 um. The report prints the count, the extra length and
+# the worst nets, with the half perimeter beside the span. It is a report,
+# not a check: it has no verdict and sign-off does not read it.
 #
 # With --cut, it counts instead the horizontal global-route guides (met1,
 # met3) that cross the vertical line x = X um between Y0 and Y1 um, and the
@@ -40,6 +45,25 @@ def pin_points(net):
         box = bterm.getBBox()
         points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
     return points
+
+
+def spanning_tree(points):
+    """Length in DBU of the rectilinear minimum spanning tree (Prim)"""
+    points = list(set(points))
+    if len(points) < 2:
+        return 0
+    best = {i: abs(points[i][0] - points[0][0]) + abs(points[i][1] - points[0][1])
+            for i in range(1, len(points))}
+    length = 0
+    while best:
+        nearest = min(best, key=best.get)
+        length += best.pop(nearest)
+        x, y = points[nearest]
+        for i in best:
+            d = abs(points[i][0] - x) + abs(points[i][1] - y)
+            if d < best[i]:
+                best[i] = d
+    return length
 
 
 def guide_length(net):
@@ -145,12 +169,14 @@ def main():
             continue
         xs = [p[0] for p in points]
         ys = [p[1] for p in points]
-        span = (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
+        box = (max(xs) - min(xs) + max(ys) - min(ys)) / dbu
+        span = spanning_tree(points) / dbu
         length /= dbu
         measured += 1
         total += length
         if length > 500 and length > 2.5 * span + 200:
-            detoured.append((length, span, net.getName(), min(xs) / dbu, max(xs) / dbu, min(ys) / dbu, max(ys) / dbu))
+            detoured.append((length, span, box, len(points), net.getName(),
+                             min(xs) / dbu, max(xs) / dbu, min(ys) / dbu, max(ys) / dbu))
 
     if measured == 0:
         print(f"FAIL no signal net with a {'guide' if args.guides else 'wire'} in {args.db}")
@@ -158,10 +184,11 @@ def main():
     kind = "global-route guides" if args.guides else "detailed wires"
     extra = sum(d[0] - d[1] for d in detoured)
     print(f"{args.db}: {kind} of {measured} signal nets, {total:.0f} um")
-    print(f"detoured nets (over 2.5 x span + 200 um): {len(detoured)}, {extra:.0f} um over their spans")
-    print(f"{'net':40s} {'length':>8s} {'span':>7s} {'ratio':>6s}  pins x, y (um)")
-    for length, span, name, x0, x1, y0, y1 in sorted(detoured, reverse=True)[: args.top]:
-        print(f"{name:40s} {length:8.0f} {span:7.0f} {length / max(span, 1.0):6.1f}  "
+    print(f"detoured nets (over 2.5 x span + 200 um, span = spanning tree of the pins): "
+          f"{len(detoured)}, {extra:.0f} um over their spans")
+    print(f"{'net':40s} {'length':>8s} {'span':>7s} {'ratio':>6s} {'box':>7s} {'pins':>5s}  pins x, y (um)")
+    for length, span, box, pins, name, x0, x1, y0, y1 in sorted(detoured, reverse=True)[: args.top]:
+        print(f"{name:40s} {length:8.0f} {span:7.0f} {length / max(span, 1.0):6.1f} {box:7.0f} {pins:5d}  "
               f"{x0:.0f}-{x1:.0f}, {y0:.0f}-{y1:.0f}")
 
 

@@ -185,3 +185,45 @@ def test_utilization_fails_below_window():
 def test_utilization_fails_on_missing_layout(tmp_path):
     status, lines, text = utilization(str(tmp_path / "absent.odb"))
     assert status != 0 and verdict(lines) == "FAIL", text
+
+
+# -----------------------------------------------------------------------------
+# Route detours
+# -----------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def detours(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("detours")
+    built = {}
+    for variant, layout in (("routed", "detours.def"), ("unrouted", "utilization_46.def")):
+        paths = {"DEF": str(CASES / layout), "ODB": str(folder / f"{variant}.odb")}
+        status, _, text = run(OPENROAD + [str(CASES / "build_detours.tcl")], paths)
+        assert status == 0, text
+        built[variant] = paths["ODB"]
+    return built
+
+
+def route_detours(database):
+    return run(["openroad", "-python", "-exit", "scripts/route_detours.py", str(database)])
+
+
+def test_route_detours_lists_only_the_detour(detours):
+    status, lines, text = route_detours(detours["routed"])
+    assert status == 0, text
+    assert any(line.endswith("detailed wires of 3 signal nets, 7898 um") for line in lines), text
+    count = next(line for line in lines if line.startswith("detoured nets"))
+    assert "): 1, " in count, text
+    header = next(i for i, line in enumerate(lines) if line.startswith("net "))
+    rows = [line.split() for line in lines[header + 1:]]
+    assert [row[:3] for row in rows] == [["detour", "999", "199"]], text
+
+
+def test_route_detours_fails_without_routed_net(detours):
+    status, lines, text = route_detours(detours["unrouted"])
+    assert status != 0, text
+    assert verdict(lines).startswith("FAIL no signal net with a wire"), text
+
+
+def test_route_detours_fails_on_missing_database(tmp_path):
+    status, _, text = route_detours(tmp_path / "absent.odb")
+    assert status != 0, text

@@ -634,3 +634,33 @@ Run r23's sign-off, stopped after its placement check
        it keep their inputs.
      - ECO of run r24 (66 antenna nets, 0 after 5 rounds); sign-off
        antenna check of run r24 (passed, 0 nets)
+
+11 Cases Raised by Run r25
+==========================
+
+Run r25 and the trials on run r24's databases before it
+(runs/r25_incremental_eco.rst) raised the case in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R47
+     - Read into a new session, the routed database gives the router
+       DRT-1231 on three sdfrtp_1 RESET_B pins and about 1,070 met3
+       spacing markers on the clock trunk's non-default-rule nets, with no
+       change made. With the three nets' wires removed first, routing only
+       the changed nets converged, but the router's write-back left 228
+       clock nets short of wire, and hold missed by 0.068 ns at ff.
+     - Serious
+     - The ECO keeps routing the whole block from its guides, with the
+       script of run r24. Routing only the changed nets stays open until
+       the clock trunk's nets are routed again with them or kept out of
+       the write-back.
+     - Run r25 (sign-off parasitics and slack checks failed); run r24's
+       sign-off for the whole-block routing

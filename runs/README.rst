@@ -34,6 +34,7 @@ r21  SCE tree, one commit       sign-off        -2.208    -3.169    +0.095     n
 r22  units held by anchors      global place    --        --        --         not run      --   --
 r23  ECO parasitics source      stopped         +0.258    0.000     --         0            0    --
 r24  release 1.2, antennas      sign-off        +0.231    0.000     +0.089     0            0    886,175
+r25  ECO on changed nets only   sign-off        +0.216    0.000     -0.068     0            --   --
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
 The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
@@ -47,8 +48,8 @@ The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
 ``r17_unit_placement_trials.rst``, ``r18_release_signoff.rst``,
 ``r19_axi_hold_trials.rst``,
 ``r20_clock_balance_trials.rst``, ``r21_full_signoff.rst``,
-``r22_unit_anchor_trials.rst``, ``r23_eco_trials.rst`` and
-``r24_release_signoff.rst``. The r16
+``r22_unit_anchor_trials.rst``, ``r23_eco_trials.rst``,
+``r24_release_signoff.rst`` and ``r25_incremental_eco.rst``. The r16
 figures are the clock-tree stage's own two-corner table, whose axi_clk hold
 at ff is distorted by the generated clock (see its record). The r04 timing
 is that of the global-route repair, and its DRC column is the detailed router's own marker count. The r05 figures
@@ -128,3 +129,11 @@ the stages up to routing, which make found unchanged by their input hashes,
 so its overflow column is r23's global router's. Its record holds the
 hand-off, the lane-frequency run on its final netlist and the layout
 picture (``layout.png``).
+
+r25 is a trial of the ECO that routes only the nets without wires, on r24's
+stage outputs up to routing (reused by their input hashes, so its overflow
+column is r23's). Its setup figure is the ECO's own report at ss on
+extracted parasitics, and its hold figure the sign-off's at ff_n40C_1v95,
+which failed together with the parasitics check (228 clock nets with part
+of their wire missing). The change was reverted, and its area and DRC were
+not read.

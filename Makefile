@@ -105,8 +105,13 @@ route: cts
 # Repair on the routed database: functional mode, shift mode and routing,
 # extraction, a second round on that routing where anything is over,
 # extraction and a third round likewise, then the report on the result's
-# own parasitics (flow/eco.tcl)
-ECO_RUN = $(foreach step,func shift extract second extract_second third report,ECO_STEP=$(step) $(OPENROAD_ROUTE) flow/eco.tcl &&) true
+# own parasitics (flow/eco.tcl). A routing step that stops on a pin without
+# an access point exits with status 3 and runs again, up to six times.
+ECO_STEP_RUN = ECO_STEP=$(1) ECO_LOG=$(BUILD)/eco.log $(OPENROAD_ROUTE) flow/eco.tcl
+ECO_ROUTE_RUN = { for try in 1 2 3 4 5 6; do $(call ECO_STEP_RUN,$(1)); status=$$?; \
+    [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ]; }
+ECO_RUN = $(foreach step,func shift route_shift extract second route_second extract_second third route_third report,\
+    $(if $(filter route_%,$(step)),$(call ECO_ROUTE_RUN,$(step)),$(call ECO_STEP_RUN,$(step))) &&) true
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),,$(BUILD)/eco.odb,{ $(ECO_RUN); })
 

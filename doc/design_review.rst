@@ -635,10 +635,10 @@ Run r23's sign-off, stopped after its placement check
      - ECO of run r24 (66 antenna nets, 0 after 5 rounds); sign-off
        antenna check of run r24 (passed, 0 nets)
 
-11 Cases Raised by Run r25
-==========================
+11 Cases Raised by Runs r25 and r26
+===================================
 
-Run r25 and the trials on run r24's databases before it
+Runs r25 and r26 and the trials on run r24's databases before them
 (runs/r25_incremental_eco.rst) raised the case in the following table.
 
 .. list-table::
@@ -658,9 +658,9 @@ Run r25 and the trials on run r24's databases before it
        the changed nets converged, but the router's write-back left 228
        clock nets short of wire, and hold missed by 0.068 ns at ff.
      - Serious
-     - The ECO keeps routing the whole block from its guides, with the
-       script of run r24. Routing only the changed nets stays open until
-       the clock trunk's nets are routed again with them or kept out of
-       the write-back.
-     - Run r25 (sign-off parasitics and slack checks failed); run r24's
-       sign-off for the whole-block routing
+     - The ECO's routing session removes the wires of the clock trunk's
+       nets as well and routes them with the changed nets. On DRT-1231 it
+       records the named pins and exits, and the step runs again in a new
+       session in which their nets lose their wires first.
+     - Run r26 (sign-off parasitics, slack, electrical, antenna and
+       routing checks, all passed); no whole sign-off yet

@@ -6,23 +6,25 @@
 # ECO_STEP=func    route.odb and the route stage's extracted parasitics in,
 #                  eco_func.odb out: slew, capacitance, setup and hold in
 #                  functional mode, placed and globally routed
-# ECO_STEP=shift   eco_func.odb in, eco_shift.odb out: hold in shift mode,
-#                  equal delay cells on the Gray pointer buses, detailed
-#                  routing, antennas, decap
+# ECO_STEP=shift   eco_func.odb in, eco_shift_placed.odb out: hold in shift
+#                  mode, equal delay cells on the Gray pointer buses
+# ECO_STEP=route_shift   eco_shift_placed.odb in, eco_shift.odb out:
+#                  detailed routing, antennas, decap
 # ECO_STEP=extract parasitics of eco_shift.odb and its misses: slew and
 #                  capacitance pins and setup endpoints in functional mode
-# ECO_STEP=second  eco_shift.odb and its parasitics in, eco_second.odb out:
-#                  slew, capacitance and setup again on the ECO's own
-#                  routing, routed, or the database unchanged where nothing
-#                  is over
-# ECO_STEP=extract_second, ECO_STEP=third   the same once more, from
+# ECO_STEP=second  eco_shift.odb and its parasitics in, eco_second_placed.odb
+#                  out: slew, capacitance and setup again on the ECO's own
+#                  routing, or eco_second.odb unchanged where nothing is over
+# ECO_STEP=route_second  eco_second_placed.odb in, eco_second.odb out
+# ECO_STEP=extract_second, third, route_third   the same once more, from
 #                  eco_second.odb to eco.odb
 # ECO_STEP=report  parasitics and functional-mode timing of eco.odb
 #
 # Each repair session starts an incremental global route, repairs,
 # legalizes the new and resized cells with every other cell locked, deletes
 # the wires of each net whose pins changed or moved and ends the incremental
-# global route. Detailed routing runs in the shift session, then up to
+# global route. Detailed routing of the nets without wires runs in the
+# shift session, on the rest of the routed block, then up to
 # antenna_drt_rounds rounds of diodes, and again in the second round when
 # that has anything to repair (antenna_drt_rounds is the ECO's own, below).
 # Extraction leaves wires that the detailed
@@ -35,13 +37,13 @@ source flow/settings_backend.tcl
 source flow/report.tcl
 set build_dir build/flow
 set corners {slow fast}
-# Margins of repair_design on extracted parasitics. The whole-block routing
-# after the repair lengthens some nets: with 10% for both, r14's layout came
+# Margins of repair_design on extracted parasitics. Routing after the repair
+# lengthens some nets: with 10% for both, r14's layout came
 # out with 41 slew pins (38 at 1.56 ns) and 3 SRAM outputs over their limits
 # at ss; with 20% and 30%, 3 and 2 (runs r15, trials B and C).
 set eco_slew_margin 20
 set eco_cap_margin  30
-# Antenna rounds after the ECO's whole-block routing. With the route stage's
+# Antenna rounds after the ECO's routing. With the route stage's
 # three, run r23's ECO went from 66 antenna nets to 9, 2 and 1: the last
 # round's routing left a violation on a net that had no diode before it
 # (u_regs/net13133, met1 side-area ratio 765.83 against 400 in the
@@ -51,7 +53,16 @@ set eco_cap_margin  30
 # content the stages before the ECO hash.
 set antenna_drt_rounds 6
 set step $::env(ECO_STEP)
-if {$step ni {func shift extract second extract_second third report}} { error "eco: unknown ECO_STEP $step" }
+if {$step ni {func shift route_shift extract second route_second extract_second third route_third report}} {
+    error "eco: unknown ECO_STEP $step"
+}
+
+# A further round's routing has nothing to do where the round before it
+# left no miss, and its repair step then wrote the round's output
+if {$step in {route_second route_third}} {
+    set name [dict get {route_second eco_shift route_third eco_second} $step]
+    if {[string trim [exec cat build/flow/$name.misses]] eq "0"} { exit }
+}
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -65,8 +76,9 @@ foreach corner $corners lib [list $lib_slow $lib_fast] {
         read_liberty -corner $corner $view_dir/$master.lib
     }
 }
-set input [dict get {func route shift eco_func extract eco_shift second eco_shift
-                      extract_second eco_second third eco_second report eco} $step]
+set input [dict get {func route shift eco_func route_shift eco_shift_placed extract eco_shift
+                      second eco_shift route_second eco_second_placed extract_second eco_second
+                      third eco_second route_third eco_placed report eco} $step]
 read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set report_file $build_dir/eco.rpt
@@ -154,24 +166,79 @@ proc count_diodes {} {
     return $count
 }
 
-# Detailed routing of the whole block from its guides. Routing only the
-# changed nets on the routed database failed in two ways on r14's layout: a
-# new session's router stopped with DRT-1231 (a pin without an access point)
-# on untouched reset pins of u_filter1 (coef[349]_reg and coef[404]_reg,
-# sdfrtp_1 RESET_B), and once those nets had lost their wires too, it left
-# 2,419 markers (shorts and spacing on met1 to met3) unchanged through 64
-# iterations, with the total wire length within 20 um of before. So every signal net loses
-# its wires and keeps its guides, and the router routes them all again.
-proc route_detailed {options} {
+# Detailed routing of the nets that lost their wires, on the routed
+# database. Read into a new session, the routed database gives the router
+# two faults that no repair made (runs r25 and r26): sdfrtp_1 RESET_B pins
+# that have no access point inside the router's first-iteration window, so
+# that it stops with DRT-1231, and spacing markers on met3 on the clock
+# trunk's non-default-rule nets, whose wires the router then writes back
+# short (228 open clock nets in r25). So the trunk's nets lose their wires
+# and are routed again with the changed nets. A second detailed_route in the
+# session that stopped keeps the first one's markers and no longer
+# converges, so the session records the pins that DRT-1231 names, exits with
+# status 3, and the step runs again in a new session in which their nets
+# lose their wires first. Where markers remain, every signal net loses its
+# wires and the block is routed again from its guides.
+proc route_detailed {options drc_report tag} {
+    set block [ord::get_db_block]
+    set blocked_file $::build_dir/eco_${tag}_blocked.txt
+    set blocked {}
+    if {[file exists $blocked_file]} {
+        set blocked [split [string trim [exec cat $blocked_file]] "\n"]
+    }
+    foreach pin $blocked {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        puts "eco: $pin has had no access point, net [$net getName] loses its wires"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set trunk 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr trunk
+    }
+    puts "eco: $trunk nets with a non-default rule lose their wires"
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    puts "eco: $unrouted nets without wires, [llength $blocked] of them on pins without an access point"
+
+    if {[catch {detailed_route {*}$options} error]} {
+        if {$error ne "DRT-1231"} { error $error }
+        set log [exec cat $::env(ECO_LOG)]
+        foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+            if {$pin ni $blocked} { lappend blocked $pin }
+        }
+        set file [open $blocked_file w]
+        puts $file [join $blocked "\n"]
+        close $file
+        puts "eco: DRT-1231, [llength $blocked] pins without an access point, routing again in a new session"
+        exit 3
+    }
+    set markers [count_markers $drc_report]
+    if {$markers == 0} {
+        return [list $unrouted [llength $blocked] 0]
+    }
+
+    puts "eco: $markers router markers after routing the changed nets, every net routed again"
     set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
-    puts "eco: $cleared nets lose their wires, all routed from their guides"
     detailed_route {*}$options
-    return $cleared
+    return [list $unrouted [llength $blocked] $cleared]
+}
+
+proc count_markers {drc_report} {
+    if {![file exists $drc_report]} { return 0 }
+    return [regexp -all -line {^violation type:} [exec cat $drc_report]]
 }
 
 # Legalizes what repair changed and routes it globally. Returns the number
@@ -225,13 +292,14 @@ proc legalize {start tag} {
     return [dict size $touched]
 }
 
-# Detailed routing of the whole block, then the antenna rounds, each of
+# Detailed routing, then the antenna rounds, each of
 # which routes only the nets that its diodes changed, in the same session
 proc route_and_repair_antennas {tag} {
     set drc_report $::build_dir/eco_${tag}_drc.rpt
     set options [list -output_drc $drc_report -output_maze $::build_dir/eco_${tag}_maze.log \
         -drc_report_iter_step 5 -verbose 1]
-    set cleared [route_detailed $options]
+    file delete $drc_report
+    lassign [route_detailed $options $drc_report $tag] unrouted blocked cleared
     set antennas [check_antennas]
     set first $antennas
     set rounds 0
@@ -243,13 +311,10 @@ proc route_and_repair_antennas {tag} {
         detailed_route {*}$options
         set antennas [check_antennas]
     }
-    set markers 0
-    if {[file exists $drc_report]} {
-        set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
-    }
+    set markers [count_markers $drc_report]
     set report [open $::report_file a]
-    puts $report [format "$tag, detailed routing: %d nets routed from their guides, %d antenna nets, %d after %d rounds, %d router markers\n" \
-                      $cleared $first $antennas $rounds $markers]
+    puts $report [format "$tag, detailed routing: %d nets without wires (%d on pins without an access point), %d nets routed again as a whole block, %d antenna nets, %d after %d rounds, %d router markers\n" \
+                      $unrouted $blocked $cleared $first $antennas $rounds $markers]
     close $report
 }
 
@@ -285,7 +350,7 @@ foreach {layer adjustment} $route_adjustment {
 # ----------------------------------------------------------------------------
 
 if {$step eq "func"} {
-    file delete $report_file
+    file delete $report_file {*}[glob -nocomplain $build_dir/eco_*_blocked.txt]
     foreach corner $corners {
         read_spef -corner $corner $build_dir/route_$corner.spef
     }
@@ -316,7 +381,7 @@ if {$step eq "func"} {
 # Second round on the ECO's own routing
 # ----------------------------------------------------------------------------
 
-# The whole-block routing after the repair lengthens some nets, so slew,
+# Routing after the repair lengthens some nets, so slew,
 # capacitance and setup are repaired again on the extracted parasitics of
 # that routing, which is then routed again: up to two such rounds, the
 # second only where the first leaves a miss. Run r21 had one such round,
@@ -346,7 +411,18 @@ if {$step in {second third}} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct -verbose
     legalize $start $step
-    route_and_repair_antennas $step
+    write_db $build_dir/${output}_placed.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing of each round
+# ----------------------------------------------------------------------------
+
+if {$step in {route_shift route_second route_third}} {
+    set tag [string range $step 6 end]
+    set output [dict get {route_shift eco_shift route_second eco_second route_third eco} $step]
+    route_and_repair_antennas $tag
 
     insert_decap
     write_db $build_dir/$output.odb
@@ -368,7 +444,4 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct -verbose
 source flow/gray_equalize.tcl
 legalize $start shift
-route_and_repair_antennas shift
-
-insert_decap
-write_db $build_dir/eco_shift.odb
+write_db $build_dir/eco_shift_placed.odb

@@ -35,6 +35,7 @@ r22  units held by anchors      global place    --        --        --         n
 r23  ECO parasitics source      stopped         +0.258    0.000     --         0            0    --
 r24  release 1.2, antennas      sign-off        +0.231    0.000     +0.089     0            0    886,175
 r25  ECO on changed nets only   sign-off        +0.216    0.000     -0.068     0            --   --
+r26  r25 with trunk rerouted    sign-off part   +0.219    0.000     +0.099     0            --   --
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
 The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
@@ -136,4 +137,8 @@ column is r23's). Its setup figure is the ECO's own report at ss on
 extracted parasitics, and its hold figure the sign-off's at ff_n40C_1v95,
 which failed together with the parasitics check (228 clock nets with part
 of their wire missing). The change was reverted, and its area and DRC were
-not read.
+not read. r26 adds the clock trunk's nets to the nets routed again, on the
+same stage outputs. Its figures come from the sign-off command's
+parasitics, slack, electrical, antenna and routing checks alone, setup at
+ss and hold the worst of both modes (shift, ff_n40C_1v95); drc, lvs and the
+other checks did not run on it.

@@ -1,6 +1,6 @@
-==========================================================
-Run r25: ECO Routing Only the Changed Nets, Trials and Run
-==========================================================
+===============================================================
+Runs r25 and r26: ECO Routing Only the Changed Nets, and Trials
+===============================================================
 
 1 Why Routing the Changed Nets Stopped
 ======================================
@@ -128,13 +128,80 @@ Clock nets with partial parasitics         0                     228
 Hold, ff, functional mode                  +0.104 ns             -0.068 ns
 =========================================  ====================  ====================
 
-4 Decision
-==========
+4 Decision after r25
+====================
 
-The change was reverted (commit ``f78daf4``): the ECO routes the whole block
-from its guides again, and its script and settings are those of r24, so
-they hash as in r24. Routing only the changed nets would need the clock
-trunk's nets routed again as well (501 nets), or their wires kept out of the
-router's write-back, and neither was tried. The rest of the sign-off of r25
-was left to run, but it no longer decides anything: its layout is not the
-project's.
+The change was reverted (commit ``f78daf4``): the ECO routed the whole block
+from its guides again, with the script and settings of r24. Routing only the
+changed nets needed the clock trunk's nets routed again as well (501 nets),
+or their wires kept out of the router's write-back. The sign-off of r25 was stopped after its power check,
+so drc, lvs, routing, ir and the own checks did not run on its layout.
+Before the stop, every other check that had ended passed (lock, design,
+size, structure, bench, equiv, crossings, coverage, grid, antenna,
+electrical, corners, placement, macros and power).
+
+5 Run r26: the Trunk's Nets Routed Again with the Changed Nets
+==============================================================
+
+Run r26 is r25's change plus one step in the routing session: before the
+router starts, every net with the trunk's non-default rule (501 nets) loses
+its wires, so those nets are routed again together with the changed nets.
+It ran in a fresh clone of main with that commit added (``a3bb8d8`` in the
+clone), its build folder beginning with r24's stage outputs up to routing
+(reused by hash), as ``make finish`` and then ``signoff run
+signoff/gimbalring.toml --only parasitics,slack,electrical,antenna,routing
+-j 5`` in an output folder of its own. The whole sign-off and the own checks
+were not run, for lack of time in the session.
+
+The routing stopped twice on DRT-1231 on the same three pins, then routed
+605 nets (2,563 markers at iteration 0, 0 at iteration 5), with one antenna
+net, repaired in one round::
+
+    eco: 501 nets with a non-default rule lose their wires
+    eco: 605 nets without wires, 3 of them on pins without an access point
+    shift, detailed routing: 605 nets without wires (3 on pins without an access point),
+      0 nets routed again as a whole block, 1 antenna nets, 0 after 1 rounds, 0 router markers
+
+The clock nets keep their wire: ``core_clk_tap_7_south_44`` has 715 um (718
+um for its pins' spanning tree), and the trunk, tap and branch nets of
+core_clk total 108,327 um against 107,947 um on the route stage's
+database. The ECO's report on its own extracted parasitics, two corners in
+one session:
+
+=========================================  ==============  ==============  ==============
+Figure (ECO report)                        r24             r25             r26
+=========================================  ==============  ==============  ==============
+ECO time                                   7,622 s         3,758 s         4,071 s
+core_clk setup, ss                         +0.250 ns       +0.216 ns       +0.248 ns
+core_clk hold, ss / ff                     +0.091 / +0.104 +0.055 / -0.068 +0.103 / +0.106
+Slew, capacitance, antenna after the ECO   0, 0, 0         0, 0, 0         0, 0, 0
+=========================================  ==============  ==============  ==============
+
+Of r26's ECO time, about 17 minutes went into the two routing sessions that
+stopped on DRT-1231.
+
+The sign-off's checks that ran on r26's filled layout all passed::
+
+    PASS  antenna      1 of 1 items passed, 288 s
+    PASS  electrical   19 of 19 items passed, 520 s
+    PASS  parasitics   3 of 3 items passed, 527 s
+    PASS  slack        42 of 42 items passed, 528 s
+    PASS  routing      6 of 6 items passed, 963 s
+    SIGNOFF PARTIAL gimbalring (not signed off): 5 passed
+
+=========================================  ====================  ====================
+Figure (sign-off)                          r24                   r26
+=========================================  ====================  ====================
+Setup, func, ss_100C_1v60                  +0.231 ns             +0.219 ns
+Setup, func, ff_n40C_1v95                  +4.067 ns             +4.049 ns
+Hold, func, ff_n40C_1v95                   +0.104 ns             +0.106 ns
+Hold, shift, ff_n40C_1v95                  +0.089 ns             +0.099 ns
+Signal wire length                         4,886,235 um          4,888,577 um
+Vias                                       799,962               800,468
+Router markers                             0                     0
+=========================================  ====================  ====================
+
+Not run on r26's layout: drc, lvs, ir, the clock and constraint checks,
+the function group and the own checks. This ECO went onto main with its
+routing comment rewritten and its code as in r26, so a later run's ECO
+hashes differently from r26's.

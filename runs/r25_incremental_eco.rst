@@ -168,14 +168,14 @@ core_clk total 108,327 um against 107,947 um on the route stage's
 database. The ECO's report on its own extracted parasitics, two corners in
 one session:
 
-=========================================  ==============  ==============  ==============
-Figure (ECO report)                        r24             r25             r26
-=========================================  ==============  ==============  ==============
-ECO time                                   7,622 s         3,758 s         4,071 s
-core_clk setup, ss                         +0.250 ns       +0.216 ns       +0.248 ns
-core_clk hold, ss / ff                     +0.091 / +0.104 +0.055 / -0.068 +0.103 / +0.106
-Slew, capacitance, antenna after the ECO   0, 0, 0         0, 0, 0         0, 0, 0
-=========================================  ==============  ==============  ==============
+=========================================  ================  ================  ================
+Figure (ECO report)                        r24               r25               r26
+=========================================  ================  ================  ================
+ECO time                                   7,622 s           3,758 s           4,071 s
+core_clk setup, ss                         +0.250 ns         +0.216 ns         +0.248 ns
+core_clk hold, ss / ff                     +0.091 / +0.104   +0.055 / -0.068   +0.103 / +0.106
+Slew, capacitance, antenna after the ECO   0, 0, 0           0, 0, 0           0, 0, 0
+=========================================  ================  ================  ================
 
 Of r26's ECO time, about 17 minutes went into the two routing sessions that
 stopped on DRT-1231.

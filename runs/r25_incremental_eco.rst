@@ -150,8 +150,8 @@ It ran in a fresh clone of main with that commit added (``a3bb8d8`` in the
 clone), its build folder beginning with r24's stage outputs up to routing
 (reused by hash), as ``make finish`` and then ``signoff run
 signoff/gimbalring.toml --only parasitics,slack,electrical,antenna,routing
--j 5`` in an output folder of its own. The whole sign-off and the own checks
-were not run, for lack of time in the session.
+-j 5`` in an output folder of its own. The whole sign-off and the own checks,
+about 95 minutes more at r24's pace, were not run on it.
 
 The routing stopped twice on DRT-1231 on the same three pins, then routed
 605 nets (2,563 markers at iteration 0, 0 at iteration 5), with one antenna

@@ -663,4 +663,5 @@ Runs r25 and r26 and the trials on run r24's databases before them
        records the named pins and exits, and the step runs again in a new
        session in which their nets lose their wires first.
      - Run r26 (sign-off parasitics, slack, electrical, antenna and
-       routing checks, all passed); no whole sign-off yet
+       routing checks, all passed); run r27 (the whole sign-off from an
+       empty build folder, ``SIGNOFF PASS``, on the same layout)

@@ -36,6 +36,7 @@ r23  ECO parasitics source      stopped         +0.258    0.000     --         0
 r24  release 1.2, antennas      sign-off        +0.231    0.000     +0.089     0            0    886,175
 r25  ECO on changed nets only   sign-off        +0.216    0.000     -0.068     0            --   --
 r26  r25 with trunk rerouted    sign-off part   +0.219    0.000     +0.099     0            --   --
+r27  release 1.3, empty build   sign-off        +0.219    0.000     +0.099     0            0    885,644
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
 The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
@@ -50,7 +51,8 @@ The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
 ``r19_axi_hold_trials.rst``,
 ``r20_clock_balance_trials.rst``, ``r21_full_signoff.rst``,
 ``r22_unit_anchor_trials.rst``, ``r23_eco_trials.rst``,
-``r24_release_signoff.rst`` and ``r25_incremental_eco.rst``. The r16
+``r24_release_signoff.rst``, ``r25_incremental_eco.rst`` and
+``r27_empty_build_signoff.rst``. The r16
 figures are the clock-tree stage's own two-corner table, whose axi_clk hold
 at ff is distorted by the generated clock (see its record). The r04 timing
 is that of the global-route repair, and its DRC column is the detailed router's own marker count. The r05 figures
@@ -142,3 +144,11 @@ same stage outputs. Its figures come from the sign-off command's
 parasitics, slack, electrical, antenna and routing checks alone, setup at
 ss and hold the worst of both modes (shift, ff_n40C_1v95); drc, lvs and the
 other checks did not run on it.
+
+The r27 figures come from the sign-off command as for r24, with hold the
+worst of both modes (shift, ff_n40C_1v95). It ran once from an empty build
+folder in a fresh clone, in one invocation on one commit, and its overflow
+column is its own global router's. Its stages up to routing repeat r23's
+files, and its ECO repeats r26's, so its layout is r26's. Its record holds
+the hand-off, the lane-frequency run on its final netlist and the layout
+picture (``layout.png``).

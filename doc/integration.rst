@@ -20,14 +20,16 @@ an AXI4-Lite port holds the configuration. The function, the ports and the
 registers are given in the GimbalRing-SSW specification and the GimbalRing-SSW
 interface specification.
 
-These notes describe release 1.2. Its figures come from run r24, ``make
-signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``00fe342``, in
-one invocation. Its build folder began with the outputs of run r23's stages
-up to routing (commit ``a37abce``, from an empty build folder), which make
-found unchanged by their input hashes, so the ECO, fill, the sign-off and
-the own checks ran in r24. Figures of release 1.1 (run r18) are given beside
-them where they show a change. The sign-off ends ``SIGNOFF PASS``; the own
+These notes describe release 1.3. Its figures come from run r27, ``make
+signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``aac7f22``
+with an empty build folder, in one invocation. Figures of release 1.2 (run
+r24) are given beside them. The sign-off ends ``SIGNOFF PASS``; the own
 check of the unit places fails (section 11).
+
+Against release 1.2 the block's ports, pin positions, budgets, interface
+and RTL are unchanged. What changed is the ECO stage, which routes only the
+nets that its repair changed, with the clock trunk's nets, instead of the
+whole block; the layout differs from release 1.2's in those nets' wires.
 
 Against release 1.1 the block's ports, pin positions and budgets are
 unchanged, and so is the interface. What changed inside is the balance of
@@ -47,7 +49,7 @@ west. The planned outline is given in the following table.
 ===============================  ================================  ==================================
 Item                             Plan                              Release run
 ===============================  ================================  ==================================
-Die                              about 4,505 x 1,142 um            4,505.24 x 1,142.40 um (r24)
+Die                              about 4,505 x 1,142 um            4,505.24 x 1,142.40 um (r27)
 Core                             about 4,485 x 1,121 um, 412 rows  4,485.00 x 1,120.64 um, 412 rows
 Die area                         at most 5,160,000 um2             5,146,786 um2
 Utilization (cells, taps, SRAM)  46%                               46.13% at the floorplan
@@ -81,7 +83,7 @@ centre gap holds the result pins, and a soft blockage covers it from 40 um
 above the core's south edge up to the macro tops. Below the blockage stand
 the result link's output stage and the port buffers of ``res_*`` and
 ``rst_core_n``, and no other logic is meant to stand in the gap, while
-repair and clock buffers may. On the final layout of run r24 the unit
+repair and clock buffers may. On the final layout of run r27 the unit
 placement check still finds 61 other logic cells there, the first a clock
 leaf (section 11).
 
@@ -178,30 +180,32 @@ and free clusters get the same cell with GATE tied high, so gated and free
 registers pass the same number of levels. Each SRAM's ``clk0`` is a leaf of
 its own. The leaves are balanced by load, so some trunk column nets are
 driven by several clkbuf_16 in parallel (GimbalRing-SSW Design Review,
-R44). In run r24 the tree has 1,988 leaf drivers (1,285 of them free, and
+R44). The clock-tree stage of run r27, whose database is the same file as
+r23's (which r24 reused), gives the tree 1,988 leaf drivers (1,285 of them free, and
 the 121 gates with 582 copies), 101 taps and 361 branch buffers, and 218
 scan-enable buffers feed the copied gates. Every rclk tree is local to its
 lane group.
 
 The Liberty models carry each clock pin's insertion delay
 (``max_clock_tree_path`` and ``min_clock_tree_path``), and the chip tree must
-be balanced to the block's registers with them. In the models of release 1.2
-the core_clk pin's clock tree path on a rising edge runs from 2.637 to
-3.171 ns at ss, 1.478 to 1.779 ns at tt and 0.986 to 1.182 ns at ff. The
+be balanced to the block's registers with them. In the models of release 1.3
+the core_clk pin's clock tree path on a rising edge runs from 2.636 to
+3.175 ns at ss, 1.475 to 1.782 ns at tt and 0.984 to 1.184 ns at ff. The
 clock targets and results are given in the following table, as skew and
 insertion delay from the own clock report (GimbalRing-SSW Own Checks,
 section 4) on the sign-off's parasitics.
 
 ============  ===========  ==================  ==================  ==================
-Clock         Target (ns)  Run r24, ss (ns)    Run r24, ff (ns)    Run r18, ss (ns)
+Clock         Target (ns)  Run r27, ss (ns)    Run r27, ff (ns)    Run r24, ss (ns)
 ============  ===========  ==================  ==================  ==================
-core_clk      0.6, 3.5     0.550, 3.403        0.199, 1.267        0.831, 3.555
-axi_clk       0.6, 3.5     0.533, 3.373        0.193, 1.249        0.493, 3.411
-rclk0..rclk3  0.5, 3.0     0.252, 2.301 worst  0.099, 0.847 worst  0.265, 2.369 worst
+core_clk      0.6, 3.5     0.555, 3.408        0.203, 1.269        0.550, 3.403
+axi_clk       0.6, 3.5     0.548, 3.372        0.198, 1.248        0.533, 3.373
+rclk0..rclk3  0.5, 3.0     0.246, 2.296 worst  0.098, 0.845 worst  0.252, 2.301 worst
 ============  ===========  ==================  ==================  ==================
 
-In run r24 every clock meets its targets at both corners; in run r18
-core_clk missed them at ss by 0.231 ns of skew and 0.055 ns of insertion.
+In runs r27 and r24 every clock meets its targets at both corners; in run
+r18 (release 1.1) core_clk missed them at ss by 0.231 ns of skew and 0.055
+ns of insertion.
 Every core_clk and axi_clk register is eight levels from the pin, gated or
 free, and the level budget puts the farthest sink at about 3.26 ns at ss
 (GimbalRing-SSW Specification, section 7.5).
@@ -230,7 +234,7 @@ The release of each reset needs its clock running. axi_clk runs only while
 ``rst_core_n`` is high, so the release of ``rst_axi_n`` takes effect once
 axi_clk starts. The chip should use the power-on sequence of the four-state
 reset simulation, in which no control output is unknown after reset on the
-RTL and on the final netlist of run r24 (every control output, ``scan_out``
+RTL and on the final netlist of run r27 (every control output, ``scan_out``
 too, known in all 400 cycles). On the final netlist of run r18 ``scan_out``
 was unknown from the first sampled cycle on, since every chain then ended on
 a register without reset:
@@ -267,7 +271,7 @@ in the following table, from the scan stage's report. The final netlist holds
 the same counts.
 
 ==============================  ==================================  ===========================
-Item                            Run r24                             Run r18
+Item                            Run r27                             Run r24
 ==============================  ==================================  ===========================
 Scan flops                      11,419                              11,419
 Flops per chain                 1,427 or 1,428                      1,427 or 1,428
@@ -290,8 +294,8 @@ table.
 =====  =====  ==========  ==========  ==================================
 Net    Layer  Width (um)  Pitch (um)  Straps in the release run
 =====  =====  ==========  ==========  ==================================
-VDD    met5   1.6         27.2        41 (r24)
-VSS    met5   1.6         27.2        41 (r24)
+VDD    met5   1.6         27.2        41 (r27)
+VSS    met5   1.6         27.2        41 (r27)
 =====  =====  ==========  ==========  ==================================
 
 The chip grid must feed both ends of every met5 strap, at the west and east
@@ -306,13 +310,13 @@ ends adds to it and must be budgeted at the chip level. The figures are given
 in the following table.
 
 =====================  ==================================  ======================================
-Figure                 Run r24                             Run r18
+Figure                 Run r27                             Run r24
 =====================  ==================================  ======================================
-Static drop on VDD     0.84% (15.0 mV)                     0.90% (16.3 mV)
-Power at tt            142.4 mW, 60.0 mW in the SRAMs      148.9 mW
+Static drop on VDD     0.84% (15.0 mV)                     0.84% (15.0 mV)
+Power at tt            142.4 mW, 60.0 mW in the SRAMs      142.4 mW, 60.0 mW in the SRAMs
 =====================  ==================================  ======================================
 
-The drop on VSS in run r24 is 0.84% (15.1 mV).
+The drop on VSS in run r27 is 0.84% (15.1 mV), as in r24.
 
 8 Routing Layers
 ================
@@ -399,23 +403,16 @@ arrival (``-reference_pin``), as the block was timed.
 The views are made by the commands and commits given in the following table.
 
 =================================  ==========================================  ==========================================
-Item                               Release 1.2                                 Release 1.1
+Item                               Release 1.3                                 Release 1.2
 =================================  ==========================================  ==========================================
-Run                                r24                                         r18
-Commit                             ``00fe342``, with run r23's stages up to    ``f6d3bb4`` up to routing, ``a02fb27``
-                                   routing (``a37abce``) reused by hash        from the ECO on
-Command                            ``make signoff SIGNOFF_FLAGS=--record``,    ``make signoff SIGNOFF_FLAGS=--record
-                                   then ``make -j3 handoff THREADS=1``         SIGNOFF_JOBS=12``, then ``make -j3
-                                                                               handoff THREADS=1``
+Run                                r27                                         r24
+Commit                             ``aac7f22``, from an empty build folder     ``00fe342``, with run r23's stages up to
+                                                                               routing (``a37abce``) reused by hash
+Command                            ``make signoff SIGNOFF_FLAGS=--record``,    ``make signoff SIGNOFF_FLAGS=--record``,
+                                   then ``make -j3 handoff THREADS=1``         then ``make -j3 handoff THREADS=1``
 Layout                             filled, after the ECO                       filled, after the ECO
-Time of the hand-off               541 s, beside the sign-off                  289 s
+Time of the hand-off               417 s, beside the sign-off                  541 s, beside the sign-off
 =================================  ==========================================  ==========================================
-
-The first ECO of run r18, at commit ``f6d3bb4``, stopped in its placement
-check, because the route stage's antenna diodes abut three clock leaf tie
-cells that only the tie padding counts. Commit ``a02fb27`` checks without the
-padding, as the route stage does, and the run went on from the routed
-database.
 
 10.1 Gray-Bus Report
 --------------------
@@ -430,19 +427,18 @@ hand-off, while a report that cannot be made does. The worst figures are given
 in the following table.
 
 =======  ==========================================  ============================================
-Corner   Run r24 (delay, skew in ns)                 Run r18 (delay, skew in ns)
+Corner   Run r27 (delay, skew in ns)                 Run r24 (delay, skew in ns)
 =======  ==========================================  ============================================
-ss       2.344, 0.292                                2.360, 0.324
-tt       1.156, 0.163                                1.155, 0.175
-ff       0.759, 0.118                                0.758, 0.124
+ss       2.342, 0.294                                2.344, 0.292
+tt       1.156, 0.165                                1.156, 0.163
+ff       0.758, 0.119                                0.759, 0.118
 =======  ==========================================  ============================================
 
-Every bus of run r24 passes at every corner. The worst delay at ss is on
-``u_lane3``'s read pointer, and the worst skew on the read pointers of
-``u_lane2`` and ``u_lane3``. After each shift-mode hold
+Every bus of run r27 passes at every corner. The worst delay at ss is on
+``u_lane3``'s read pointer, and the worst skew on ``u_lane2``'s. After each shift-mode hold
 repair every bit of a pointer bus now gets the delay cells of its slowest bit
 (GimbalRing-SSW Specification, section 7.6), which the flow of run r11 did not
-do. The report of run r24 (``make -j3 handoff THREADS=1`` on its layout)
+do. The report of run r27 (``make -j3 handoff THREADS=1`` on its layout)
 reads::
 
     INFO  database: build/flow/final.odb
@@ -452,30 +448,30 @@ reads::
     INFO  clocks: propagated
     INFO  limits: datapath delay 8.0 ns, bit-to-bit skew 1.0 ns
     verdict lane     bus            corner    delay_ns   skew_ns
-    PASS  u_lane0  write_pointer  slow         0.938     0.109
-    PASS  u_lane0  write_pointer  typical      0.484     0.079
-    PASS  u_lane0  write_pointer  fast         0.317     0.060
-    PASS  u_lane0  read_pointer   slow         2.328     0.237
-    PASS  u_lane0  read_pointer   typical      1.148     0.139
-    PASS  u_lane0  read_pointer   fast         0.755     0.100
-    PASS  u_lane1  write_pointer  slow         0.903     0.095
-    PASS  u_lane1  write_pointer  typical      0.458     0.063
-    PASS  u_lane1  write_pointer  fast         0.300     0.048
-    PASS  u_lane1  read_pointer   slow         0.957     0.119
+    PASS  u_lane0  write_pointer  slow         0.935     0.110
+    PASS  u_lane0  write_pointer  typical      0.482     0.079
+    PASS  u_lane0  write_pointer  fast         0.315     0.059
+    PASS  u_lane0  read_pointer   slow         2.337     0.255
+    PASS  u_lane0  read_pointer   typical      1.152     0.146
+    PASS  u_lane0  read_pointer   fast         0.757     0.105
+    PASS  u_lane1  write_pointer  slow         0.908     0.104
+    PASS  u_lane1  write_pointer  typical      0.462     0.068
+    PASS  u_lane1  write_pointer  fast         0.302     0.051
+    PASS  u_lane1  read_pointer   slow         0.957     0.120
     PASS  u_lane1  read_pointer   typical      0.490     0.084
     PASS  u_lane1  read_pointer   fast         0.318     0.063
-    PASS  u_lane2  write_pointer  slow         0.936     0.127
-    PASS  u_lane2  write_pointer  typical      0.479     0.084
-    PASS  u_lane2  write_pointer  fast         0.312     0.060
-    PASS  u_lane2  read_pointer   slow         2.303     0.292
-    PASS  u_lane2  read_pointer   typical      1.134     0.163
-    PASS  u_lane2  read_pointer   fast         0.748     0.118
-    PASS  u_lane3  write_pointer  slow         0.955     0.190
-    PASS  u_lane3  write_pointer  typical      0.500     0.124
+    PASS  u_lane2  write_pointer  slow         0.942     0.135
+    PASS  u_lane2  write_pointer  typical      0.484     0.090
+    PASS  u_lane2  write_pointer  fast         0.315     0.064
+    PASS  u_lane2  read_pointer   slow         2.308     0.294
+    PASS  u_lane2  read_pointer   typical      1.138     0.165
+    PASS  u_lane2  read_pointer   fast         0.749     0.119
+    PASS  u_lane3  write_pointer  slow         0.955     0.189
+    PASS  u_lane3  write_pointer  typical      0.500     0.123
     PASS  u_lane3  write_pointer  fast         0.329     0.090
-    PASS  u_lane3  read_pointer   slow         2.344     0.292
-    PASS  u_lane3  read_pointer   typical      1.156     0.163
-    PASS  u_lane3  read_pointer   fast         0.759     0.118
+    PASS  u_lane3  read_pointer   slow         2.342     0.285
+    PASS  u_lane3  read_pointer   typical      1.156     0.160
+    PASS  u_lane3  read_pointer   fast         0.758     0.116
     PASS
 
 10.2 Lane-Frequency Run
@@ -485,38 +481,39 @@ The hand-off asks for a testbench run with each lane clock at a different
 frequency (70.00, 78.00, 70.05 and 74.00 MHz), without elastic-buffer
 overflow or underflow and within the turnaround bound of 80 core cycles.
 ``make lane-frequency NETLIST=build/flow/final.v`` runs it on the final
-netlist with the kit's cell and SRAM models. The results of runs r24 and r18
+netlist with the kit's cell and SRAM models. The results of runs r27 and r24
 are given in the following table.
 
 ======================================  ==================  ==================
-Figure                                  Run r24             Run r18
+Figure                                  Run r27             Run r24
 ======================================  ==================  ==================
 Worst turnaround (core cycles)          54 of at most 80    54 of at most 80
 Elastic-buffer errors                   0                   0
 Packets received                        120                 120
-Build and run                           322 s and 100 s     155 s and 55 s
+Build and run                           259 s and 84 s      322 s and 100 s
 Result                                  PASS                PASS
 ======================================  ==================  ==================
 
 11 Open Items
 =============
 
-The sign-off of run r24 ends ``SIGNOFF PASS`` with 29 checks passed, among
+The sign-off of run r27 ends ``SIGNOFF PASS`` with 29 checks passed, among
 them slack, electrical, antenna, DRC and LVS (the SRAMs as black boxes).
-Run r24 reused run r23's stages up to routing by their input hashes, so it
-is not a run from an empty build folder. The items that are open are listed
-in the following table, with the run that gives their figure. The keys of
-``signoff/pending`` are given where an item stands there.
+Run r27 built every stage from an empty build folder in one invocation. The
+sign-off with ``--release`` was not run on its build. The items that are
+open are listed in the following table, with the run that gives their
+figure. The keys of ``signoff/pending`` are given where an item stands
+there.
 
 =======================================  ====================================================  =========  =========================
 Item                                     Figure                                                Run        Key
 =======================================  ====================================================  =========  =========================
-Unit placement                           7 of 10 units more than 50 um outside their boxes     r24        ``unit-placement``
+Unit placement                           7 of 10 units more than 50 um outside their boxes     r27        ``unit-placement``
                                          (worst ``u_wseq1``, 1,527 um), 61 other logic cells
                                          in the centre gap
-Surviving mutants                        3 (CORDIC queue, ``u_pes1.a_strong``), within the     r24
+Surviving mutants                        3 (CORDIC queue, ``u_pes1.a_strong``), within the     r27
                                          sign-off's bar
-DRC and LVS of the SRAMs                 insides and density rules not checked, SRAMs as       r24
+DRC and LVS of the SRAMs                 insides and density rules not checked, SRAMs as       r27
                                          black boxes in LVS
 Capture with ``test_mode`` high          not constrained, only shift and functional modes      none
 Scan chain order                         not a hand-off view (section 6)                       none
@@ -524,20 +521,17 @@ Sign-off configuration                   names ``build/flow/final.odb`` itself, 
                                          ``SIGNOFF_DB``
 =======================================  ====================================================  =========  =========================
 
-Every setup and hold path of run r24 passes, the worst at +0.231 ns of setup
-at ss (``res_ready`` into the result link's output registers) and +0.089 ns
+Every setup and hold path of run r27 passes, the worst at +0.219 ns of setup
+at ss (``res_ready`` into the result link's output registers) and +0.099 ns
 of hold at ff in shift mode, and no pin is over its slew or capacitance
 limit at any corner. The flow's own two-corner sessions leave hold into
 axi_clk to single-corner timing, so no flow stage repairs it; the sign-off,
 one corner at a time, passes it.
 
-Against release 1.1, run r24 closes the scan-path setup miss (axi_clk is
-bounded to each rclk), the 57 scan-enable slew misses (a buffer tree under
-the copied gates), the core_clk tree targets, the unknown ``scan_out`` of
-the reset simulation of the final netlist (every chain ends on a register
-with reset), and an SRAM read net that the ECO had buffered without a wire
-estimate (GimbalRing-SSW Design Review, R45). The ECO stage routes the whole
-block again from its guides, which took most of its 7,622 s in run r24. The
-design is about 2.5 times the size first planned (specification, section
-7.8). It meets the sign-off's size check, which allows 1.5 times the locked
-ceiling of 76,000 cells.
+Against release 1.2 (run r24) the ECO stage routes only the nets that its
+repair changed and the clock trunk's 501 nets, in 3,035 s in run r27
+against 7,622 s for the whole block in r24; the setup figure at ss moved
+from +0.231 to +0.219 ns and the shift-mode hold at ff from +0.089 to
++0.099 ns. The design is about 2.5 times the size first planned
+(specification, section 7.8). It meets the sign-off's size check, which
+allows 1.5 times the locked ceiling of 76,000 cells.

@@ -140,8 +140,8 @@ start; notes left out)::
   303 ports compared).
 
 The sign-off with ``--release`` was not run on this build: it takes about
-87 minutes on this machine (r24's took 5,226 s), which did not fit before
-the changes had to land.
+87 minutes on this machine (r24's took 5,226 s) and was not started,
+for lack of time after this run.
 
 5 Own Checks, Hand-off and Lane Frequency
 =========================================

@@ -171,16 +171,31 @@ clean-flow:
 SIGNOFF_JOBS ?= 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci test-function test-python test-reset test-early lane-frequency signoff handoff picture
+.PHONY: ci test-function test-python test-reset test-cases test-lane-reset-pulse test-config-crossing \
+        test-early lane-frequency signoff handoff picture
 
 # The test command of every landing
-ci: test-python test-reset test-function ci-flow check-floorplan-fault test-early
+ci: test-python test-reset test-cases test-lane-reset-pulse test-config-crossing test-function ci-flow \
+    check-floorplan-fault test-early
 
 test-python:
 	python3 -m pytest -q tests
 
 test-reset:
 	bash scripts/reset_xcheck.sh
+
+# Bench runs beyond the twelve of the sign-off
+test-cases:
+	bash scripts/bench_cases.sh
+
+# Short lane-reset pulses with wire delays on the lane's crossings
+test-lane-reset-pulse:
+	bash scripts/lane_reset_pulse_sim.sh
+
+# Configuration registers cleared by the axi reset reach core_clk logic
+# only through a core_clk register
+test-config-crossing:
+	python3 scripts/config_crossing_check.py
 
 test-function: views
 	signoff run signoff/gimbalring.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/function

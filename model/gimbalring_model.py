@@ -32,21 +32,38 @@ LATENCY_CORDIC = 10
 LATENCY_PES = 3
 LATENCY_RESOLVE = 5
 LATENCY_RESULT = 1
+LATENCY_CONTROL = 4
 
 # Every time the model derives can be off by this many core cycles against the
 # design (unknown rclk start phase, synchronizer jitter, CORDIC queueing).
 # A decision closer than this to its boundary is reported as ambiguous.
 TOLERANCE = 8
 
+# The nominal latencies place a measurement up to 12 core cycles ahead of the
+# design's turnaround budget, so a disable this many cycles after the model
+# resolves a slot may still find it in flight
+DISABLE_TOLERANCE = 20
+
 # Pairing decisions need less margin: both results cross the same kind of
 # synchronizer, so their estimated gap is off by two cycles at most
 PAIR_TOLERANCE = 3
+
+# A lane reset reaches the core side 2 core cycles after its pin at the
+# earliest, and a result still inside the lane then is lost with it. A result
+# within LOSS_TOLERANCE cycles of that point may be lost or kept.
+LANE_RESET_REACH = 2
+LOSS_TOLERANCE = 3
+
+# optionalN.hex value of a packet that is one of several outcomes of a slot
+OPTIONAL_CHOICE = 2
 
 EVENT_LANE_RESET = 1
 EVENT_LANE_DISABLE = 2
 EVENT_CORE_RESET = 3
 EVENT_AXI_RESET = 4
 EVENT_READY_LOW = 5
+EVENT_ACT_DISABLE = 6
+EVENT_ACT_ENABLE = 7
 
 
 class AmbiguousCase(Exception):
@@ -254,6 +271,8 @@ class BurstResult:
     quadrature: int
     mark_pos: int
     stamp: float
+    pin_time: float = 0.0
+    at_risk: bool = False
 
 
 @dataclass
@@ -274,6 +293,8 @@ class Packet:
     schedule: int
     optional: int = 0
     dropped: int = 0
+    choice: int = 0
+    in_flight: int = 0
 
     def words(self):
         word0 = ((self.actuator << 31) | (self.missed << 30) | (self.te_valid << 29)
@@ -301,17 +322,26 @@ def edge_to_cycles(edge, period_ps):
 # Lane receiver, sync detector and demodulator
 # -----------------------------------------------------------------------------
 
+def lane_latency(lane, config):
+    return LATENCY_BUFFER + config.deskew[lane] + LATENCY_SYNC
+
+
+def lost_from(event, config):
+    """Pin time from which a lane reset overtakes a word before its result leaves the demodulator."""
+    start = edge_to_cycles(event.line, event.base_period)
+    return start + LANE_RESET_REACH - LATENCY_DEMOD - lane_latency(event.lane, config)
+
+
 def lane_segments(lane, lines, period_ps, config, events):
     """Words as the sync detector sees them, split where the sample count restarts."""
-    deskew = config.deskew[lane]
-    pipeline = LATENCY_BUFFER + deskew + LATENCY_SYNC
+    pipeline = lane_latency(lane, config)
 
     cuts = []
     disables = []
     stop_time = None
     for event in events:
         if event.kind == EVENT_LANE_RESET and event.lane == lane:
-            start = edge_to_cycles(event.line, period_ps)
+            start = lost_from(event, config) + pipeline
             end = edge_to_cycles(event.line + event.length + 3, period_ps)
             cuts.append((start, end))
         elif event.kind == EVENT_CORE_RESET:
@@ -376,7 +406,7 @@ def check_marks(lane, samples, marks, config):
         raise AmbiguousCase(f"lane {lane}: stray mark window at sample {position}")
 
 
-def lane_results(lane, segment, config):
+def lane_results(lane, segment, config, cut=False):
     times = [time for time, _ in segment]
     samples = np.array([s for _, word in segment for s in unpack_word(word)], dtype=np.int64)
     marks = find_marks(samples, config)
@@ -390,10 +420,13 @@ def lane_results(lane, segment, config):
             start = mark + offset
             last = start + BURST_LENGTH - 1
             if last >= len(samples):
+                if cut and last // 4 - len(times) < LOSS_TOLERANCE:
+                    raise AmbiguousCase(f"lane {lane}: burst ends where a reset cuts the lane")
                 continue
             in_phase, quadrature = demodulate(samples, start)
             results.append(BurstResult(lane, kind, times[last // 4] + LATENCY_DEMOD,
-                                       in_phase, quadrature, mark & 0x1FFFFFF, stamp))
+                                       in_phase, quadrature, mark & 0x1FFFFFF, stamp,
+                                       times[last // 4] - lane_latency(lane, config)))
     return results, detected, samples
 
 
@@ -427,7 +460,8 @@ def combine_pair(pair, results):
                                in_phase=first.in_phase + second.in_phase,
                                quadrature=first.quadrature + second.quadrature,
                                mark_pos0=first.mark_pos, mark_pos1=second.mark_pos,
-                               stamp=waiting.stamp))
+                               stamp=waiting.stamp, pin_time=max(first.pin_time, second.pin_time),
+                               at_risk=first.at_risk or second.at_risk))
             waiting = None
         if waiting is not None:
             lone += 1
@@ -469,18 +503,22 @@ def measurements_from_pairs(paired, config):
             re=to_signed(phase - held["phase"], 16),
             qualified=qualified,
             phase_a=held["phase"], phase_b=phase,
-            magnitude_a=held["magnitude"], magnitude_b=magnitude))
+            magnitude_a=held["magnitude"], magnitude_b=magnitude,
+            sample_end=item["pin_time"], at_risk=held["at_risk"] or item["at_risk"]))
         held = None
     return measurements
 
 
 class Sequencer:
-    def __init__(self, actuator, config):
+    def __init__(self, actuator, config, lane_resets=()):
         self.actuator = actuator
         self.config = config
         self.history_te = [[0] * 256, [0] * 256]
         self.history_re = [[0] * 256, [0] * 256]
+        self.history_open = set()
+        self.lane_resets = sorted(lane_resets)
         self.enabled = bool((config.act_enable >> actuator) & 1)
+        self.disabled_at = None
         self.packets = []
         self.reset()
 
@@ -492,7 +530,9 @@ class Sequencer:
         self.expected = None
         self.slots = 0
         self.correction = 0
+        self.correction_open = False
         self.reference = None
+        self.stale_reference = None
 
     def advance(self):
         self.index += 1
@@ -507,6 +547,8 @@ class Sequencer:
             previous_te = previous_re = 0
         else:
             previous = self.half ^ 1
+            if any((previous, (self.index + j - 8) % config.wedges) in self.history_open for j in range(16)):
+                raise AmbiguousCase(f"actuator {self.actuator}: filter reads an entry with an open outcome")
             previous_te = previous_sum(config.ht[self.actuator], self.history_te[previous], self.index, config.wedges)
             previous_re = previous_sum(config.hr[self.actuator], self.history_re[previous], self.index, config.wedges)
         te_shaped = shape(previous_te, config.gt[self.actuator], te)
@@ -518,12 +560,16 @@ class Sequencer:
         schedule = config.sched[self.actuator][self.index]
         base = schedule & 0x3FF
         if coast:
+            if self.correction_open:
+                raise AmbiguousCase(f"actuator {self.actuator}: coasting wedge after an open outcome")
             te_shaped = re_shaped = 0
             write_te = write_re = 0
         else:
             te_shaped, re_shaped = self.shaped(te, re)
             self.correction = phase_correction(te_shaped, config.phase_gain)
+            self.correction_open = False
             write_te, write_re = te, re
+        self.history_open.discard((self.half, self.index))
         phase = (base + self.correction) & 0x3FF
         self.history_te[self.half][self.index] = write_te
         self.history_re[self.half][self.index] = write_re
@@ -547,10 +593,46 @@ class Sequencer:
                 break
             self.miss(miss_time)
 
+    def disable(self, time):
+        # A slot within the tolerance of the disable may be resolved or abandoned
+        if self.packets and self.packets[-1].time - LATENCY_RESULT + DISABLE_TOLERANCE >= time:
+            self.packets[-1].in_flight = 1
+        if self.enabled and self.locked and self.expected + self.config.timeout + 1 - time < TOLERANCE:
+            self.miss(self.expected + self.config.timeout + 1)
+            self.packets[-1].in_flight = 1
+        self.enabled = False
+        self.disabled_at = time
+
+    def timing(self, item, reference):
+        if self.slots == 0 or reference is None:
+            return 0, 0
+        return 1, timing_error(item["t_value"], reference, self.slots, self.config.wedge_samples)
+
+    def emit_choice(self, item, outcomes):
+        """One packet for each outcome the design may give the slot: a
+        measurement as (te_valid, te), or None for a wedge the lane lost."""
+        start = (self.index, self.half, self.first_track, self.correction)
+        corrections = set()
+        for number, outcome in enumerate(outcomes):
+            self.index, self.half, self.first_track, self.correction = start
+            if outcome is None:
+                self.emit(self.expected + self.config.timeout + 1, self.expected, 1, 0, 0, 0, 0, True)
+            else:
+                qualified = item["qualified"]
+                self.emit(item["time"], item["stamp"], 0, outcome[0], qualified, outcome[1], item["re"],
+                          not qualified)
+            self.packets[-1].choice = 1 if number == 0 else 2
+            corrections.add(self.correction)
+        self.correction_open = len(corrections) > 1
+        self.history_open.add((start[1], start[0]))
+
     def measure(self, item):
         config = self.config
+        in_flight = False
         if not self.enabled:
-            return
+            if self.disabled_at is None or item["time"] - self.disabled_at >= TOLERANCE:
+                return
+            in_flight = True
         if self.locked:
             offset = item["stamp"] - self.expected
             if abs(abs(offset) - config.window) < TOLERANCE:
@@ -558,19 +640,36 @@ class Sequencer:
             if abs(offset) > config.window:
                 return
 
-        if self.slots == 0 or self.reference is None:
-            te_valid, te = 0, 0
-        else:
-            te_valid = 1
-            te = timing_error(item["t_value"], self.reference, self.slots, config.wedge_samples)
+        # A lane reset of the pair after the samples voids the measurement as a
+        # reference once it is accepted. A reset within the tolerance of the
+        # acceptance may come before or after it.
+        later = [r for r in self.lane_resets if r > item["sample_end"]]
+        near = [r for r in later if abs(r - item["time"]) < TOLERANCE]
+        stale = any(r <= item["time"] for r in later)
+        if len(near) > 1:
+            raise AmbiguousCase(f"actuator {self.actuator}: two lane resets at one measurement")
+        outcomes = [self.timing(item, self.reference)]
+        if near:
+            held = self.stale_reference if near[0] <= item["time"] else self.reference
+            outcomes = [self.timing(item, held), (0, 0)]
+        if item["at_risk"]:
+            if not self.locked:
+                raise AmbiguousCase(f"actuator {self.actuator}: wedge the lane may lose while unlocked")
+            outcomes.append(None)
+        if in_flight and len(outcomes) > 1:
+            raise AmbiguousCase(f"actuator {self.actuator}: open outcome at a disable")
         qualified = item["qualified"]
-        self.emit(item["time"], item["stamp"], 0, te_valid, qualified, te, item["re"], not qualified)
-        item["te"] = te
-        item["te_valid"] = te_valid
+        if len(outcomes) == 1:
+            te_valid, te = outcomes[0]
+            self.emit(item["time"], item["stamp"], 0, te_valid, qualified, te, item["re"], not qualified)
+            self.packets[-1].in_flight = int(in_flight)
+        else:
+            self.emit_choice(item, outcomes)
+        item["te_valid"], item["te"] = outcomes[0]
         self.locked = True
         self.expected = item["stamp"] + config.wedge_cycles
         self.slots = 1
-        self.reference = item["t_value"]
+        self.reference = None if stale or near else item["t_value"]
 
     def run(self, measurements, controls, end_time):
         events = [(m["time"], 1, m) for m in measurements] + [(t, 0, kind) for t, kind in controls]
@@ -584,7 +683,14 @@ class Sequencer:
             elif payload == EVENT_AXI_RESET:
                 self.enabled = False
             elif payload == EVENT_LANE_RESET:
+                self.stale_reference = self.reference
                 self.reference = None
+            elif payload == EVENT_ACT_DISABLE:
+                self.disable(time)
+            elif payload == EVENT_ACT_ENABLE:
+                self.reset()
+                self.enabled = True
+                self.disabled_at = None
         self.timeouts_before(end_time, False)
         return self.packets
 
@@ -651,10 +757,15 @@ def run_model(config, periods_ps, lanes, events, end_time):
         overflow_total += overflow
         results = []
         marks = []
-        for segment in segments:
-            segment_results, detected, _ = lane_results(lane, segment, config)
+        for number, segment in enumerate(segments):
+            segment_results, detected, _ = lane_results(lane, segment, config, number + 1 < len(segments))
             results += segment_results
             marks.append(detected)
+        for event in events:
+            if event.kind == EVENT_LANE_RESET and event.lane == lane:
+                lost = lost_from(event, config)
+                for result in results:
+                    result.at_risk |= lost - LOSS_TOLERANCE < result.pin_time < lost
         lane_data.append((results, marks))
 
     controls = [[], []]
@@ -671,6 +782,10 @@ def run_model(config, periods_ps, lanes, events, end_time):
             controls[event.lane // 2].append((start, EVENT_LANE_RESET))
         elif event.kind == EVENT_READY_LOW:
             ready_low.append((start, edge_to_cycles(event.line + event.length, event.base_period)))
+        elif event.kind == EVENT_ACT_DISABLE:
+            end = edge_to_cycles(event.line + event.length, event.base_period)
+            controls[event.lane // 2].append((start + LATENCY_CONTROL, EVENT_ACT_DISABLE))
+            controls[event.lane // 2].append((end + LATENCY_CONTROL, EVENT_ACT_ENABLE))
 
     packets = []
     lone_total = 0
@@ -680,24 +795,31 @@ def run_model(config, periods_ps, lanes, events, end_time):
         paired, lone = combine_pair(actuator, results)
         lone_total += lone
         measurements = measurements_from_pairs(paired, config)
-        sequencer = Sequencer(actuator, config)
+        for time, kind in controls[actuator]:
+            if kind == EVENT_ACT_ENABLE and any(abs(m["time"] - time) < TOLERANCE for m in measurements):
+                raise AmbiguousCase(f"actuator {actuator}: enable at {time:.1f} meets a measurement")
+        resets = [time for time, kind in controls[actuator] if kind == EVENT_LANE_RESET]
+        sequencer = Sequencer(actuator, config, resets)
         packets += sequencer.run(measurements, controls[actuator], end_time)
         all_measurements.append(measurements)
 
-    # Nothing may be in flight to the result link while a reset hits
+    # Nothing may be in flight to the result link while a core or AXI reset hits
     for event in events:
-        if event.kind not in (EVENT_CORE_RESET, EVENT_AXI_RESET, EVENT_LANE_RESET):
+        if event.kind not in (EVENT_CORE_RESET, EVENT_AXI_RESET):
             continue
         start = edge_to_cycles(event.line, event.base_period) - 2 * TOLERANCE
         end = edge_to_cycles(event.line + event.length, event.base_period) + 2 * TOLERANCE
-        actuators = (event.lane // 2,) if event.kind == EVENT_LANE_RESET else (0, 1)
-        times = [p.time for p in packets if p.actuator in actuators]
-        times += [m["time"] for actuator in actuators for m in all_measurements[actuator]]
+        times = [p.time for p in packets]
+        times += [m["time"] for measurements in all_measurements for m in measurements]
         if any(start <= time <= end for time in times):
             raise AmbiguousCase(f"event kind {event.kind} at line {event.line} meets a wedge in flight")
 
-    drops = result_fifo(packets, ready_low, end_time)
-    check_fifo_margin(packets, ready_low, end_time)
+    # Only one outcome of a slot reaches the result link
+    primary = [p for p in packets if p.choice < 2]
+    drops = result_fifo(primary, ready_low, end_time)
+    check_fifo_margin(primary, ready_low, end_time)
+    if drops and len(primary) < len(packets):
+        raise AmbiguousCase("result FIFO drops packets in a run with open outcomes")
     eb_errors = min(overflow_total, 0xFFFF)
     lane_marks = [marks for _, marks in lane_data]
     return RunResult(packets, drops, eb_errors, lane_marks, lone_total, all_measurements)

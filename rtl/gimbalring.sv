@@ -130,6 +130,7 @@ module gimbalring #(
     logic [7:0]  cfg_phase_gain;
     logic [4:0]  cfg_deskew [4];
 
+    logic        coef_rst_n;
     logic [1:0]  coef_write;
     logic [5:0]  coef_index;
     logic [15:0] coef_wdata;
@@ -470,6 +471,7 @@ module gimbalring #(
 
     logic [1:0]  pr_valid;
     logic [1:0]  pr_burst;
+    logic [1:0]  pr_stale;
     logic [20:0] pr_i [2];
     logic [20:0] pr_q [2];
     logic [31:0] pr_stamp [2];
@@ -484,6 +486,7 @@ module gimbalring #(
     gimbalring_pair #(.TIMEOUT(DESKEW_DEPTH + 2)) u_pair0 (
         .clk           (core_clk),
         .rst_n         (core_rst_n),
+        .lane_rst_n    (lane_rst_n[1:0]),
         .in0_valid     (dm_valid[0]),
         .in0_burst     (dm_burst[0]),
         .in0_i         (dm_i[0]),
@@ -498,6 +501,7 @@ module gimbalring #(
         .in1_mark_pos  (dm_mark_pos[1]),
         .out_valid     (pr_valid[0]),
         .out_burst     (pr_burst[0]),
+        .out_stale     (pr_stale[0]),
         .out_i         (pr_i[0]),
         .out_q         (pr_q[0]),
         .out_stamp     (pr_stamp[0]),
@@ -509,6 +513,7 @@ module gimbalring #(
     gimbalring_pair #(.TIMEOUT(DESKEW_DEPTH + 2)) u_pair1 (
         .clk           (core_clk),
         .rst_n         (core_rst_n),
+        .lane_rst_n    (lane_rst_n[3:2]),
         .in0_valid     (dm_valid[2]),
         .in0_burst     (dm_burst[2]),
         .in0_i         (dm_i[2]),
@@ -523,6 +528,7 @@ module gimbalring #(
         .in1_mark_pos  (dm_mark_pos[3]),
         .out_valid     (pr_valid[1]),
         .out_burst     (pr_burst[1]),
+        .out_stale     (pr_stale[1]),
         .out_i         (pr_i[1]),
         .out_q         (pr_q[1]),
         .out_stamp     (pr_stamp[1]),
@@ -563,6 +569,7 @@ module gimbalring #(
     logic [15:0] ms_re [2];
     logic [1:0]  ms_qualified;
     logic [31:0] ms_stamp [2];
+    logic [1:0]  ms_expired;
     logic [1:0]  ws_accept;
     logic [1:0]  ws_slots [2];
 
@@ -596,6 +603,7 @@ module gimbalring #(
         .lane_rst_n    (lane_rst_n[1:0]),
         .pair_valid    (pr_valid[0]),
         .pair_burst    (pr_burst[0]),
+        .pair_stale    (pr_stale[0]),
         .pair_stamp    (pr_stamp[0]),
         .pair_mark_pos0(pr_mark_pos0[0]),
         .pair_mark_pos1(pr_mark_pos1[0]),
@@ -612,13 +620,14 @@ module gimbalring #(
         .meas_te_valid (ms_te_valid[0]),
         .meas_re       (ms_re[0]),
         .meas_qualified(ms_qualified[0]),
-        .meas_stamp    (ms_stamp[0])
+        .meas_stamp    (ms_stamp[0]),
+        .meas_expired  (ms_expired[0])
     );
 
     gimbalring_filter u_filter0 (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
-        .cfg_rst_n      (axi_rst_n),
+        .cfg_rst_n      (coef_rst_n),
         .scan_en        (scan_en),
         .wedges         (cfg_wedges),
         .coef_write     (coef_write[0]),
@@ -685,6 +694,7 @@ module gimbalring #(
         .meas_re        (ms_re[0]),
         .meas_qualified (ms_qualified[0]),
         .meas_stamp     (ms_stamp[0]),
+        .meas_expired   (ms_expired[0]),
         .accept         (ws_accept[0]),
         .slots          (ws_slots[0]),
         .pre_valid      (fw_pre_valid[0]),
@@ -736,6 +746,7 @@ module gimbalring #(
         .lane_rst_n    (lane_rst_n[3:2]),
         .pair_valid    (pr_valid[1]),
         .pair_burst    (pr_burst[1]),
+        .pair_stale    (pr_stale[1]),
         .pair_stamp    (pr_stamp[1]),
         .pair_mark_pos0(pr_mark_pos0[1]),
         .pair_mark_pos1(pr_mark_pos1[1]),
@@ -752,13 +763,14 @@ module gimbalring #(
         .meas_te_valid (ms_te_valid[1]),
         .meas_re       (ms_re[1]),
         .meas_qualified(ms_qualified[1]),
-        .meas_stamp    (ms_stamp[1])
+        .meas_stamp    (ms_stamp[1]),
+        .meas_expired  (ms_expired[1])
     );
 
     gimbalring_filter u_filter1 (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
-        .cfg_rst_n      (axi_rst_n),
+        .cfg_rst_n      (coef_rst_n),
         .scan_en        (scan_en),
         .wedges         (cfg_wedges),
         .coef_write     (coef_write[1]),
@@ -825,6 +837,7 @@ module gimbalring #(
         .meas_re        (ms_re[1]),
         .meas_qualified (ms_qualified[1]),
         .meas_stamp     (ms_stamp[1]),
+        .meas_expired   (ms_expired[1]),
         .accept         (ws_accept[1]),
         .slots          (ws_slots[1]),
         .pre_valid      (fw_pre_valid[1]),
@@ -979,8 +992,10 @@ module gimbalring #(
         .axi_clk            (axi_clk),
         .axi_rst_n          (axi_rst_n),
         .core_clk           (core_clk),
-        .core_rst_n         (core_rst_n),
         .axi_phase          (axi_phase),
+        .rst_core_n         (rst_core_n),
+        .core_rst_n         (core_rst_n),
+        .test_mode          (test_mode),
         .scan_en            (scan_en),
         .s_axi_awaddr       (s_axi_awaddr),
         .s_axi_awvalid      (s_axi_awvalid),
@@ -1017,6 +1032,7 @@ module gimbalring #(
         .cfg_deskew1        (cfg_deskew[1]),
         .cfg_deskew2        (cfg_deskew[2]),
         .cfg_deskew3        (cfg_deskew[3]),
+        .coef_rst_n         (coef_rst_n),
         .coef_write         (coef_write),
         .coef_index         (coef_index),
         .coef_wdata         (coef_wdata),

@@ -45,6 +45,8 @@ module gimbalring_lane #(
 
     logic rclk_rst_in_n;
     logic lane_rst_sync_n;
+    logic rd_gray_rst_sync_n;
+    logic rd_gray_rst_n;
 
     // Also sampled as data by the core-side lane reset synchronizer
     /* verilator lint_off SYNCASYNCNET */
@@ -76,6 +78,20 @@ module gimbalring_lane #(
     );
 
     assign lane_rst_n = test_mode ? rst_core_n : lane_rst_sync_n;
+
+    // The Gray read pointer is cleared at once by the rclk-side reset, because
+    // after a short pulse the rclk side samples it from the third rclk edge
+    // on, which can come before the lane reset has passed the core-side
+    // synchronizer. Only the rclk side reads the Gray copy, so no core-domain
+    // logic sees the asynchronous clear.
+    reset_sync u_rd_gray_rst_sync (
+        .clk       (core_clk),
+        .rst_in_n  (rclk_rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (rd_gray_rst_sync_n)
+    );
+
+    assign rd_gray_rst_n = test_mode ? rst_core_n : rd_gray_rst_sync_n;
 
     // ------------------------------------------------------------------------
     // Input register and buffer write (rclk)
@@ -197,13 +213,22 @@ module gimbalring_lane #(
 
     always_ff @(posedge core_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
-            rd_bin  <= '0;
+            rd_bin <= '0;
+        end else if (underflow) begin
+            rd_bin <= wr_bin_core;
+        end else if (read) begin
+            rd_bin <= rd_bin_next;
+        end
+    end
+
+    // Its reset ends only after lane_rst_n has cleared rd_bin, so both
+    // pointers leave reset at 0
+    always_ff @(posedge core_clk or negedge rd_gray_rst_n) begin
+        if (!rd_gray_rst_n) begin
             rd_gray <= '0;
         end else if (underflow) begin
-            rd_bin  <= wr_bin_core;
             rd_gray <= wr_gray_core;
         end else if (read) begin
-            rd_bin  <= rd_bin_next;
             rd_gray <= binary_to_gray(rd_bin_next);
         end
     end

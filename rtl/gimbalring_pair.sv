@@ -8,6 +8,7 @@ module gimbalring_pair #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic [1:0]  lane_rst_n,
     input  logic        in0_valid,
     input  logic        in0_burst,
     input  logic [19:0] in0_i,
@@ -22,6 +23,7 @@ module gimbalring_pair #(
     input  logic [24:0] in1_mark_pos,
     output logic        out_valid,
     output logic        out_burst,
+    output logic        out_stale,
     output logic [20:0] out_i,
     output logic [20:0] out_q,
     output logic [31:0] out_stamp,
@@ -38,6 +40,7 @@ module gimbalring_pair #(
 
     logic                held [2];
     logic                held_lane [2];
+    logic                held_stale [2];
     logic [AGE_BITS-1:0] held_age [2];
     logic [19:0]         held_i [2];
     logic [19:0]         held_q [2];
@@ -52,10 +55,13 @@ module gimbalring_pair #(
     logic [1:0]          expire;
     logic [1:0]          pair;
     logic [1:0]          lone;
+    logic [1:0]          stale;
     logic                pair_dropped;
 
     // Two results of one kind in one cycle pair with each other. A result
     // still waiting then is lone, as is a result replaced from its own lane.
+    // A lane in reset sends nothing, so only a waiting result can come from
+    // before a reset of its lane, and it is then marked stale.
     for (genvar k = 0; k < 2; k++) begin : g_kind
         assign arrive0[k] = in0_valid && (in0_burst == k[0]);
         assign arrive1[k] = in1_valid && (in1_burst == k[0]);
@@ -66,20 +72,24 @@ module gimbalring_pair #(
                           && (held_age[k] == AGE_BITS'(TIMEOUT));
         assign pair[k]    = both[k] || partner[k];
         assign lone[k]    = (held[k] && both[k]) || replace[k] || expire[k];
+        assign stale[k]   = held_stale[k] || !lane_rst_n[held_lane[k]];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                held[k]      <= 1'b0;
-                held_lane[k] <= 1'b0;
-                held_age[k]  <= '0;
+                held[k]       <= 1'b0;
+                held_lane[k]  <= 1'b0;
+                held_stale[k] <= 1'b0;
+                held_age[k]   <= '0;
             end else if (pair[k] || expire[k]) begin
-                held[k]      <= 1'b0;
+                held[k]       <= 1'b0;
             end else if (arrive0[k] || arrive1[k]) begin
-                held[k]      <= 1'b1;
-                held_lane[k] <= arrive1[k];
-                held_age[k]  <= AGE_BITS'(1);
+                held[k]       <= 1'b1;
+                held_lane[k]  <= arrive1[k];
+                held_stale[k] <= 1'b0;
+                held_age[k]   <= AGE_BITS'(1);
             end else if (held[k]) begin
-                held_age[k]  <= held_age[k] + AGE_BITS'(1);
+                held_stale[k] <= stale[k];
+                held_age[k]   <= held_age[k] + AGE_BITS'(1);
             end
         end
 
@@ -127,6 +137,7 @@ module gimbalring_pair #(
         if (!rst_n) begin
             out_valid     <= 1'b0;
             out_burst     <= 1'b0;
+            out_stale     <= 1'b0;
             out_i         <= '0;
             out_q         <= '0;
             out_stamp     <= '0;
@@ -138,6 +149,7 @@ module gimbalring_pair #(
             lone_event <= (lone != 2'b00) || pair_dropped;
             if (pair != 2'b00) begin
                 out_burst     <= kind;
+                out_stale     <= partner[kind] && stale[kind];
                 out_i         <= {lane0_i[19], lane0_i} + {lane1_i[19], lane1_i};
                 out_q         <= {lane0_q[19], lane0_q} + {lane1_q[19], lane1_q};
                 out_stamp     <= pair_stamp;

@@ -11,6 +11,7 @@ module gimbalring_pes (
     // Pair combiner side information
     input  logic        pair_valid,
     input  logic        pair_burst,
+    input  logic        pair_stale,
     input  logic [31:0] pair_stamp,
     input  logic [24:0] pair_mark_pos0,
     input  logic [24:0] pair_mark_pos1,
@@ -33,12 +34,43 @@ module gimbalring_pes (
     output logic        meas_te_valid,
     output logic [15:0] meas_re,
     output logic        meas_qualified,
-    output logic [31:0] meas_stamp
+    output logic [31:0] meas_stamp,
+    output logic        meas_expired
 );
 
-    logic lanes_running;
+    logic lanes_reset;
 
-    assign lanes_running = &lane_rst_n;
+    assign lanes_reset = !(&lane_rst_n);
+
+    // ------------------------------------------------------------------------
+    // Lane reset tracking
+    // ------------------------------------------------------------------------
+
+    logic a_request_stale;
+    logic b_request_stale;
+
+    // A result is stale when its samples came before a lane reset of the
+    // pair. Requests in the CORDIC carry no flag, so each burst kind keeps
+    // the flag of its last request here, and any reset sets it until the
+    // result is used.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_request_stale <= 1'b0;
+            b_request_stale <= 1'b0;
+        end else begin
+            if (pair_valid && !pair_burst) begin
+                a_request_stale <= pair_stale || lanes_reset;
+            end else begin
+                a_request_stale <= a_request_stale || lanes_reset;
+            end
+
+            if (pair_valid && pair_burst) begin
+                b_request_stale <= pair_stale || lanes_reset;
+            end else begin
+                b_request_stale <= b_request_stale || lanes_reset;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // CORDIC input register
@@ -93,7 +125,7 @@ module gimbalring_pes (
                 meas_stamp <= pair_stamp;
             end
 
-            if (!lanes_running || (pair_valid && !pair_burst) || (result_valid && result_burst)) begin
+            if ((pair_valid && !pair_burst) || (result_valid && result_burst)) begin
                 a_held <= 1'b0;
             end else if (result_valid && !result_burst) begin
                 a_held <= 1'b1;
@@ -114,11 +146,23 @@ module gimbalring_pes (
 
     logic [31:0] ref_time;
     logic        ref_valid;
+    logic        ref_take;
+    logic        meas_stale;
+    logic        meas_fresh;
     logic [17:0] slot_samples;
     logic [31:0] ref_expected;
 
     // The reference moves on only when the sequencer accepts the last
-    // measurement, which is always before the next burst A result.
+    // measurement, which is always before the next burst A result. A stale
+    // measurement is accepted without becoming the reference, so the
+    // reference stays invalid until a measurement from after the reset.
+    assign meas_fresh = !meas_stale && !lanes_reset;
+    assign ref_take   = accept && meas_fresh;
+
+    // A measurement from before a lane reset that the sequencer has not yet
+    // taken is accepted with te = 0 and te_valid = 0
+    assign meas_expired = !meas_fresh;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_time     <= '0;
@@ -126,13 +170,13 @@ module gimbalring_pes (
             slot_samples <= '0;
             ref_expected <= '0;
         end else begin
-            if (!lanes_running) begin
+            if (lanes_reset) begin
                 ref_valid <= 1'b0;
-            end else if (accept) begin
+            end else if (ref_take) begin
                 ref_valid <= 1'b1;
             end
 
-            if (accept) begin
+            if (ref_take) begin
                 ref_time <= a_time;
             end
 
@@ -146,14 +190,26 @@ module gimbalring_pes (
     // Burst B and measurement
     // ------------------------------------------------------------------------
 
+    logic        a_stale;
+    logic        b_stale;
+    logic        b_complete;
     logic        b_ready;
     logic [31:0] time_error;
     logic        b_te_valid;
+    logic        b_te_usable;
     logic        b_qualified;
     logic [15:0] b_re;
 
+    // A burst B result completes a measurement only with a burst A result
+    // from the same side of a lane reset
+    assign a_stale     = a_request_stale || lanes_reset;
+    assign b_stale     = b_request_stale || lanes_reset;
+    assign b_complete  = result_valid && result_burst && a_held && (a_stale == b_stale);
+    assign b_te_usable = b_te_valid && meas_fresh;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            meas_stale     <= 1'b0;
             b_ready        <= 1'b0;
             time_error     <= '0;
             b_te_valid     <= 1'b0;
@@ -165,7 +221,13 @@ module gimbalring_pes (
             meas_re        <= '0;
             meas_qualified <= 1'b0;
         end else begin
-            b_ready <= result_valid && result_burst && a_held && lanes_running;
+            if (b_complete) begin
+                meas_stale <= b_stale;
+            end else begin
+                meas_stale <= meas_stale || lanes_reset;
+            end
+
+            b_ready <= b_complete;
 
             if (result_valid && result_burst) begin
                 time_error  <= a_time - ref_expected;
@@ -180,8 +242,8 @@ module gimbalring_pes (
             if (b_ready) begin
                 meas_re        <= b_re;
                 meas_qualified <= b_qualified;
-                meas_te_valid  <= b_te_valid;
-                if (!b_te_valid) begin
+                meas_te_valid  <= b_te_usable;
+                if (!b_te_usable) begin
                     meas_te <= 16'h0000;
                 end else if (time_error[31:15] == {17{time_error[31]}}) begin
                     meas_te <= time_error[15:0];

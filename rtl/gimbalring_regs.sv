@@ -8,11 +8,9 @@ module gimbalring_regs (
     input  logic        axi_rst_n,
     input  logic        core_clk,
     input  logic        axi_phase,
-    // Clears the AXI port enable asynchronously and resets the core-side
-    // state that the axi domain samples synchronously
-    /* verilator lint_off SYNCASYNCNET */
+    input  logic        rst_core_n,
     input  logic        core_rst_n,
-    /* verilator lint_on SYNCASYNCNET */
+    input  logic        test_mode,
     input  logic        scan_en,
 
     // AXI4-Lite slave, byte addresses of which bits 1:0 are ignored
@@ -59,6 +57,7 @@ module gimbalring_regs (
     output logic [4:0]  cfg_deskew3,
 
     // Filter coefficients
+    output logic        coef_rst_n,
     output logic [1:0]  coef_write,
     output logic [5:0]  coef_index,
     output logic [15:0] coef_wdata,
@@ -158,22 +157,23 @@ module gimbalring_regs (
     // Port enable
     // ------------------------------------------------------------------------
 
-    // The ready outputs fall at once with either reset, so that no handshake
-    // completes while the register file or the core logic behind it is reset.
-    // The core reset passes through a flop so that no core_clk path reaches
-    // the AXI outputs. It opens the port again at the first axi_clk edge.
-    logic core_alive;
+    // The ready outputs change only on axi_clk edges. rst_core_n is sampled
+    // from its pin as the divider's first synchronizer stage samples it, so
+    // the port closes on the last axi_clk edge before the clock stops. A
+    // transfer taken up to that edge is held and started after the reset.
+    logic core_running;
+    logic port_open;
     logic port_enable;
 
-    always_ff @(posedge axi_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
-            core_alive <= 1'b0;
-        end else begin
-            core_alive <= 1'b1;
-        end
+    always_ff @(posedge core_clk) begin
+        core_running <= rst_core_n;
     end
 
-    assign port_enable = axi_rst_n & core_alive;
+    always_ff @(posedge axi_clk) begin
+        port_open <= core_running;
+    end
+
+    assign port_enable = axi_rst_n & port_open;
 
     // ------------------------------------------------------------------------
     // Write address and data holding
@@ -485,106 +485,151 @@ module gimbalring_regs (
         );
     end
 
+    // AXI-side copies, read back by the port
+    logic [3:0]  axi_lane_enable;
+    logic [1:0]  axi_act_enable;
+    logic [15:0] axi_sync_pattern;
+    logic [4:0]  axi_sync_threshold;
+    logic [4:0]  axi_sync_min_match;
+    logic [15:0] axi_burst_a_offset;
+    logic [15:0] axi_burst_b_offset;
+    logic [15:0] axi_wedge_samples;
+    logic [15:0] axi_wedge_cycles;
+    logic [15:0] axi_window;
+    logic [15:0] axi_timeout;
+    logic [8:0]  axi_wedges;
+    logic [15:0] axi_amp_min;
+    logic [7:0]  axi_phase_gain;
+    logic [4:0]  axi_deskew0;
+    logic [4:0]  axi_deskew1;
+    logic [4:0]  axi_deskew2;
+    logic [4:0]  axi_deskew3;
+
     always_ff @(posedge cfg_clk[CFG_CTRL] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_lane_enable <= '0;
-            cfg_act_enable  <= '0;
+            axi_lane_enable <= '0;
+            axi_act_enable  <= '0;
         end else begin
-            cfg_lane_enable <= w_data[3:0];
-            cfg_act_enable  <= w_data[5:4];
+            axi_lane_enable <= w_data[3:0];
+            axi_act_enable  <= w_data[5:4];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_SYNC_PATTERN] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_sync_pattern <= '0;
+            axi_sync_pattern <= '0;
         end else begin
-            cfg_sync_pattern <= w_data[15:0];
+            axi_sync_pattern <= w_data[15:0];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_SYNC_CFG] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_sync_threshold <= 5'd16;
-            cfg_sync_min_match <= 5'd12;
+            axi_sync_threshold <= 5'd16;
+            axi_sync_min_match <= 5'd12;
         end else begin
-            cfg_sync_threshold <= w_data[4:0];
-            cfg_sync_min_match <= w_data[12:8];
+            axi_sync_threshold <= w_data[4:0];
+            axi_sync_min_match <= w_data[12:8];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_BURST_OFFSET] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_burst_a_offset <= '0;
-            cfg_burst_b_offset <= '0;
+            axi_burst_a_offset <= '0;
+            axi_burst_b_offset <= '0;
         end else begin
-            cfg_burst_a_offset <= w_data[15:0];
-            cfg_burst_b_offset <= w_data[31:16];
+            axi_burst_a_offset <= w_data[15:0];
+            axi_burst_b_offset <= w_data[31:16];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_WEDGE_SAMPLES] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_wedge_samples <= '0;
+            axi_wedge_samples <= '0;
         end else begin
-            cfg_wedge_samples <= w_data[15:0];
+            axi_wedge_samples <= w_data[15:0];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_WEDGE_CYCLES] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_wedge_cycles <= '0;
+            axi_wedge_cycles <= '0;
         end else begin
-            cfg_wedge_cycles <= w_data[15:0];
+            axi_wedge_cycles <= w_data[15:0];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_WINDOW] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_window  <= 16'd16;
-            cfg_timeout <= 16'd256;
+            axi_window  <= 16'd16;
+            axi_timeout <= 16'd256;
         end else begin
-            cfg_window  <= w_data[15:0];
-            cfg_timeout <= w_data[31:16];
+            axi_window  <= w_data[15:0];
+            axi_timeout <= w_data[31:16];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_WEDGES] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_wedges <= 9'd256;
+            axi_wedges <= 9'd256;
         end else begin
-            cfg_wedges <= w_data[8:0];
+            axi_wedges <= w_data[8:0];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_AMP_MIN] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_amp_min <= '0;
+            axi_amp_min <= '0;
         end else begin
-            cfg_amp_min <= w_data[15:0];
+            axi_amp_min <= w_data[15:0];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_PHASE_GAIN] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_phase_gain <= '0;
+            axi_phase_gain <= '0;
         end else begin
-            cfg_phase_gain <= w_data[7:0];
+            axi_phase_gain <= w_data[7:0];
         end
     end
 
     always_ff @(posedge cfg_clk[CFG_DESKEW] or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
-            cfg_deskew0 <= '0;
-            cfg_deskew1 <= '0;
-            cfg_deskew2 <= '0;
-            cfg_deskew3 <= '0;
+            axi_deskew0 <= '0;
+            axi_deskew1 <= '0;
+            axi_deskew2 <= '0;
+            axi_deskew3 <= '0;
         end else begin
-            cfg_deskew0 <= w_data[4:0];
-            cfg_deskew1 <= w_data[12:8];
-            cfg_deskew2 <= w_data[20:16];
-            cfg_deskew3 <= w_data[28:24];
+            axi_deskew0 <= w_data[4:0];
+            axi_deskew1 <= w_data[12:8];
+            axi_deskew2 <= w_data[20:16];
+            axi_deskew3 <= w_data[28:24];
         end
+    end
+
+    // Core copies
+    // Every field that core logic uses is taken again on core_clk, with no
+    // reset, so that an axi reset clears the AXI-side copies asynchronously
+    // but reaches the lanes, sequencers and filters on one core_clk edge.
+    always_ff @(posedge core_clk) begin
+        cfg_lane_enable    <= axi_lane_enable;
+        cfg_act_enable     <= axi_act_enable;
+        cfg_sync_pattern   <= axi_sync_pattern;
+        cfg_sync_threshold <= axi_sync_threshold;
+        cfg_sync_min_match <= axi_sync_min_match;
+        cfg_burst_a_offset <= axi_burst_a_offset;
+        cfg_burst_b_offset <= axi_burst_b_offset;
+        cfg_wedge_samples  <= axi_wedge_samples;
+        cfg_wedge_cycles   <= axi_wedge_cycles;
+        cfg_window         <= axi_window;
+        cfg_timeout        <= axi_timeout;
+        cfg_wedges         <= axi_wedges;
+        cfg_amp_min        <= axi_amp_min;
+        cfg_phase_gain     <= axi_phase_gain;
+        cfg_deskew0        <= axi_deskew0;
+        cfg_deskew1        <= axi_deskew1;
+        cfg_deskew2        <= axi_deskew2;
+        cfg_deskew3        <= axi_deskew3;
     end
 
     // ------------------------------------------------------------------------
@@ -673,18 +718,18 @@ module gimbalring_regs (
             read_value = core_read_data;
         end else begin
             case (1'b1)
-                dec_config[CFG_CTRL]:          read_value[5:0]   = {cfg_act_enable, cfg_lane_enable};
-                dec_config[CFG_SYNC_PATTERN]:  read_value[15:0]  = cfg_sync_pattern;
-                dec_config[CFG_SYNC_CFG]:      read_value[12:0]  = {cfg_sync_min_match, 3'b000, cfg_sync_threshold};
-                dec_config[CFG_BURST_OFFSET]:  read_value        = {cfg_burst_b_offset, cfg_burst_a_offset};
-                dec_config[CFG_WEDGE_SAMPLES]: read_value[15:0]  = cfg_wedge_samples;
-                dec_config[CFG_WEDGE_CYCLES]:  read_value[15:0]  = cfg_wedge_cycles;
-                dec_config[CFG_WINDOW]:        read_value        = {cfg_timeout, cfg_window};
-                dec_config[CFG_WEDGES]:        read_value[8:0]   = cfg_wedges;
-                dec_config[CFG_AMP_MIN]:       read_value[15:0]  = cfg_amp_min;
-                dec_config[CFG_PHASE_GAIN]:    read_value[7:0]   = cfg_phase_gain;
-                dec_config[CFG_DESKEW]:        read_value[28:0]  = {cfg_deskew3, 3'b000, cfg_deskew2, 3'b000,
-                                                                    cfg_deskew1, 3'b000, cfg_deskew0};
+                dec_config[CFG_CTRL]:          read_value[5:0]   = {axi_act_enable, axi_lane_enable};
+                dec_config[CFG_SYNC_PATTERN]:  read_value[15:0]  = axi_sync_pattern;
+                dec_config[CFG_SYNC_CFG]:      read_value[12:0]  = {axi_sync_min_match, 3'b000, axi_sync_threshold};
+                dec_config[CFG_BURST_OFFSET]:  read_value        = {axi_burst_b_offset, axi_burst_a_offset};
+                dec_config[CFG_WEDGE_SAMPLES]: read_value[15:0]  = axi_wedge_samples;
+                dec_config[CFG_WEDGE_CYCLES]:  read_value[15:0]  = axi_wedge_cycles;
+                dec_config[CFG_WINDOW]:        read_value        = {axi_timeout, axi_window};
+                dec_config[CFG_WEDGES]:        read_value[8:0]   = axi_wedges;
+                dec_config[CFG_AMP_MIN]:       read_value[15:0]  = axi_amp_min;
+                dec_config[CFG_PHASE_GAIN]:    read_value[7:0]   = axi_phase_gain;
+                dec_config[CFG_DESKEW]:        read_value[28:0]  = {axi_deskew3, 3'b000, axi_deskew2, 3'b000,
+                                                                    axi_deskew1, 3'b000, axi_deskew0};
                 default:                       ;
             endcase
         end
@@ -735,18 +780,14 @@ module gimbalring_regs (
     // axi_tick differs from its core_clk copy only in the first core cycle
     // after an axi_clk edge, so each command is taken exactly once. Every
     // command is caught by one flop before use, because the axi reset clears
-    // the flags asynchronously.
+    // the flags asynchronously. No core_clk register takes the axi reset.
     logic tick_seen;
     logic first_half;
     logic sticky_clear;
     logic bridge_start;
 
-    always_ff @(posedge core_clk or negedge axi_rst_n) begin
-        if (!axi_rst_n) begin
-            tick_seen <= 1'b0;
-        end else begin
-            tick_seen <= axi_tick;
-        end
+    always_ff @(posedge core_clk) begin
+        tick_seen <= axi_tick;
     end
 
     assign first_half = axi_tick ^ tick_seen;
@@ -763,18 +804,32 @@ module gimbalring_regs (
     // Coefficient port
     // ------------------------------------------------------------------------
 
-    // The coefficient banks are configuration and survive a core reset, so
-    // this path is reset by the axi reset only.
-    always_ff @(posedge core_clk or negedge axi_rst_n) begin
-        if (!axi_rst_n) begin
+    // The coefficient banks survive a core reset and are cleared by the axi
+    // reset. Their reset is a copy of it asserted and released on core_clk
+    // edges, so the bank outputs change as a register's do.
+    logic config_reset_n;
+
+    cdc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_config_reset_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (axi_rst_n),
+        .q     (config_reset_n)
+    );
+
+    // In scan shift the reset port drives the banks directly
+    assign coef_rst_n = test_mode ? axi_rst_n : config_reset_n;
+
+    always_ff @(posedge core_clk) begin
+        if (!config_reset_n) begin
             coef_write <= 2'b00;
-            coef_index <= '0;
-            coef_wdata <= '0;
         end else begin
             coef_write <= (cmd_coef & first_half) ? {cmd_filter, ~cmd_filter} : 2'b00;
-            coef_index <= cmd_index;
-            coef_wdata <= w_data[15:0];
         end
+    end
+
+    always_ff @(posedge core_clk) begin
+        coef_index <= cmd_index;
+        coef_wdata <= w_data[15:0];
     end
 
     // ------------------------------------------------------------------------

@@ -25,6 +25,7 @@ module gimbalring_wseq #(
     input  logic [15:0] meas_re,
     input  logic        meas_qualified,
     input  logic [31:0] meas_stamp,
+    input  logic        meas_expired,
     output logic        accept,
     output logic [1:0]  slots,
 
@@ -138,7 +139,7 @@ module gimbalring_wseq #(
     logic [9:0] sched_delay;
     logic [5:0] sched_length;
 
-    assign own_fetch  = start || state == S_ADVANCE;
+    assign own_fetch  = start || (state == S_ADVANCE && enable);
     assign grant_next = br_req && !br_grant && !own_fetch;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -241,7 +242,7 @@ module gimbalring_wseq #(
             meas_offset         <= '0;
             meas_in_window      <= 1'b0;
         end else begin
-            if (meas_valid && enabled) begin
+            if (meas_valid && enable) begin
                 meas_held           <= 1'b1;
                 meas_ready          <= 1'b0;
                 meas_stamp_held     <= meas_stamp;
@@ -249,7 +250,7 @@ module gimbalring_wseq #(
                 meas_re_held        <= meas_re;
                 meas_te_valid_held  <= meas_te_valid;
                 meas_qualified_held <= meas_qualified;
-            end else if (decide_meas || !enabled) begin
+            end else if (decide_meas || !enable) begin
                 meas_held  <= 1'b0;
                 meas_ready <= 1'b0;
             end else begin
@@ -280,12 +281,12 @@ module gimbalring_wseq #(
     // A miss waits for any measurement in flight so that a wedge slot is
     // never both missed and accepted. The timeout and window pipelines are
     // two cycles deep and are fresh again before the state returns to S_WAIT.
-    assign decide_ready = state == S_WAIT && sched_ready && pre_done;
+    assign decide_ready = state == S_WAIT && enable && sched_ready && pre_done;
     assign decide_meas  = decide_ready && meas_held && meas_ready;
     assign take         = decide_meas && (!locked || meas_in_window);
     assign discard      = decide_meas && locked && !meas_in_window;
     assign miss         = decide_ready && locked && timeout_hit && !meas_held && !meas_valid;
-    assign replaced     = meas_valid && enabled && meas_held && !decide_meas;
+    assign replaced     = meas_valid && enable && meas_held && !decide_meas;
 
     logic        resolved;
     logic        missed;
@@ -319,7 +320,7 @@ module gimbalring_wseq #(
             wedge_valid <= take || miss;
             resolved    <= take || miss;
 
-            if (!enabled) begin
+            if (!enable) begin
                 locked <= 1'b0;
                 slots  <= 2'd0;
             end else if (take) begin
@@ -333,10 +334,10 @@ module gimbalring_wseq #(
             if (take) begin
                 wedge_stamp <= meas_stamp_held;
                 wedge_coast <= !meas_qualified_held;
-                wedge_te    <= meas_te_held;
+                wedge_te    <= meas_expired ? 16'h0000 : meas_te_held;
                 wedge_re    <= meas_re_held;
                 missed      <= 1'b0;
-                te_valid    <= meas_te_valid_held;
+                te_valid    <= meas_te_valid_held && !meas_expired;
                 qualified   <= meas_qualified_held;
             end else if (miss) begin
                 wedge_stamp <= expected;
@@ -461,7 +462,7 @@ module gimbalring_wseq #(
 
             if (start) begin
                 last_correction <= '0;
-            end else if (state == S_PHASE) begin
+            end else if (state == S_PHASE && enable) begin
                 last_correction <= correction;
                 wr_phase        <= sched_base + correction;
                 packet_valid    <= 1'b1;
@@ -480,19 +481,26 @@ module gimbalring_wseq #(
     // ------------------------------------------------------------------------
 
     logic        gate_armed;
+    logic [31:0] armed_start;
     logic [5:0]  gate_length;
     logic [8:0]  gate_remaining;
     logic [31:0] gate_offset;
+    logic [31:0] armed_offset;
 
-    assign gate_offset = timebase - gate_start;
+    // An armed gate is timed from its own copy of the start, because
+    // gate_start already holds the next wedge's start between that wedge's
+    // decision and its resolution.
+    assign gate_offset  = timebase - gate_start;
+    assign armed_offset = timebase - armed_start;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gate_armed     <= 1'b0;
+            armed_start    <= '0;
             gate_length    <= '0;
             gate_remaining <= '0;
             wr_gate        <= 1'b0;
-        end else if (!enabled) begin
+        end else if (!enable) begin
             gate_armed <= 1'b0;
             wr_gate    <= 1'b0;
         end else if (state == S_PHASE) begin
@@ -506,10 +514,11 @@ module gimbalring_wseq #(
                 gate_remaining <= {sched_length, 3'b000} - 9'd1;
                 wr_gate        <= 1'b1;
             end else begin
-                gate_armed <= 1'b1;
-                wr_gate    <= 1'b0;
+                gate_armed  <= 1'b1;
+                armed_start <= gate_start;
+                wr_gate     <= 1'b0;
             end
-        end else if (gate_armed && !gate_offset[31]) begin
+        end else if (gate_armed && !armed_offset[31]) begin
             gate_armed     <= 1'b0;
             gate_remaining <= {gate_length, 3'b000} - 9'd1;
             wr_gate        <= 1'b1;
@@ -521,6 +530,7 @@ module gimbalring_wseq #(
 
     logic unused_bits;
 
-    assign unused_bits = ^{br_addr[8], sched_rdata[14:10], low_product[7:0], gate_offset[30:0]};
+    assign unused_bits = ^{br_addr[8], sched_rdata[14:10], low_product[7:0], gate_offset[30:0],
+                          armed_offset[30:0]};
 
 endmodule

@@ -42,10 +42,9 @@ arrives. The Gray code's top bit equals wr_bin[3], which synthesis keeps."""
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_lane*.rd_gray[*]_reg", "u_lane*.rd_bin[3]_reg"]
+from   = ["u_lane*.rd_gray[*]_reg"]
 stages = 2
-reason = """Gray-coded read pointer from core_clk into rclkN. The Gray code's top \
-bit equals rd_bin[3], which synthesis keeps."""
+reason = "Gray-coded read pointer from core_clk into rclkN."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -73,16 +72,27 @@ reason = """The rclk side's synchronized lane reset is sampled as data in core_c
 so a lane reset reaches the core side two or three core cycles later. The core \
 reset clears this synchronizer at once."""
 
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_lane*.u_rclk_rst_sync.stage[1]_reg"]
+to     = ["u_lane*.u_rd_gray_rst_sync.stage[*]_reg"]
+reason = """The rclk side's reset clears the Gray read pointer's own reset \
+synchronizer in core_clk at once and is released through it, so the pointer is \
+0 before the rclk side first samples it after a lane reset of any width."""
+
 # Divider
 [[crossing]]
 scheme = "synchroniser"
 modes  = ["func"]
 from   = ["rst_core_n"]
-to     = ["u_clock_div2.u_run_sync.stage[0]_reg"]
+to     = ["u_clock_div2.u_run_sync.stage[0]_reg", "u_regs.core_running_reg"]
 stages = 2
 reason = """The enable of the divider's clock gate toggles only while a two-stage \
 copy of the raw core reset is high, and the gate's latch holds it through each \
-high phase, so a core reset stops axi_clk low and never cuts a pulse short."""
+high phase, so a core reset stops axi_clk low and never cuts a pulse short. The \
+register port closes its ready outputs through a second copy, core_running in \
+core_clk and port_open in axi_clk, so they change only after axi_clk edges."""
 
 # Reset ports
 [[crossing]]

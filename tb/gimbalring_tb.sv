@@ -232,6 +232,8 @@ module gimbalring_tb;
     logic [31:0] optional1_mem [PACKETS];
     logic [31:0] stamp0_mem    [PACKETS];
     logic [31:0] stamp1_mem    [PACKETS];
+    logic [31:0] te_limit_mem  [1];
+    logic [31:0] edge_reset_mem [EVENT_LINES];
 
     int  lane_lines;
     int  run_length;
@@ -242,6 +244,8 @@ module gimbalring_tb;
     bit  have_events;
     bit  have_resets;
     bit  have_stamps;
+    bit  have_te_limit;
+    int  edge_reset_count;
 
     function automatic logic [31:0] lane_word(input int lane, input int line);
         case (lane)
@@ -280,11 +284,19 @@ module gimbalring_tb;
         return w0[30];
     endfunction
 
+    // Value 2 marks one of several outcomes of one slot
     function automatic bit packet_optional(input int actuator, input int packet);
         if (actuator == 0) begin
-            return optional0_mem[packet] == 32'd1;
+            return optional0_mem[packet] inside {32'd1, 32'd2};
         end
-        return optional1_mem[packet] == 32'd1;
+        return optional1_mem[packet] inside {32'd1, 32'd2};
+    endfunction
+
+    function automatic bit packet_choice(input int actuator, input int packet);
+        if (actuator == 0) begin
+            return optional0_mem[packet] == 32'd2;
+        end
+        return optional1_mem[packet] == 32'd2;
     endfunction
 
     task automatic require_file(input string name);
@@ -407,6 +419,22 @@ module gimbalring_tb;
                 have_resets = 1;
             end
             event_count++;
+        end
+
+        // Core resets at AXI edges, and the timing-error bound
+        edge_reset_count = 0;
+        if (file_exists({case_dir, "edge_resets.hex"})) begin
+            foreach (edge_reset_mem[i]) edge_reset_mem[i] = END_MARK;
+            $readmemh({case_dir, "edge_resets.hex"}, edge_reset_mem);
+            while (3 * edge_reset_count < EVENT_LINES && edge_reset_mem[3 * edge_reset_count] !== END_MARK) begin
+                edge_reset_count++;
+            end
+            have_resets = 1;
+        end
+        te_limit_mem[0] = 'x;
+        have_te_limit   = file_exists({case_dir, "te_limit.hex"});
+        if (have_te_limit) begin
+            $readmemh({case_dir, "te_limit.hex"}, te_limit_mem);
         end
         files_ready = 1;
     endtask
@@ -1353,7 +1381,7 @@ module gimbalring_tb;
         lane   = int'(events_mem[4 * number + 1]);
         start  = int'(events_mem[4 * number + 2]);
         length = int'(events_mem[4 * number + 3]);
-        if (lane < 0 || lane > 3 || length < 1 || kind < 1 || kind > 5) begin
+        if (lane < 0 || lane > 3 || length < 1 || kind < 1 || kind > 6) begin
             fail($sformatf("events.hex entry %0d unreadable", number));
             return;
         end
@@ -1383,6 +1411,7 @@ module gimbalring_tb;
                 wait_rclk(lane, length);
                 ready_blocked = 0;
             end
+            6: act_disable_event(lane, start, length);
             default: ;
         endcase
     endtask
@@ -1391,6 +1420,249 @@ module gimbalring_tb;
         fork
             run_event(number);
         join_none
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Actuator disable
+    // ------------------------------------------------------------------------
+
+    // Kind 6 clears ACT_ENABLE[lane / 2] at the line and sets it again at line
+    // + length. From 4 core cycles after the clear is written until the set
+    // starts, wr_gate must stay low, wr_phase must hold and MISS_COUNT must
+    // not move. The slot in flight at the clear is optional in the case files.
+
+    bit         act_off        [2];
+    bit         act_off_failed [2];
+    logic [9:0] act_off_phase  [2];
+    int         act_off_count  = 0;
+
+    function automatic bit act_events();
+        for (int number = 0; number < event_count; number++) begin
+            if (events_mem[4 * number] == 32'd6) return 1;
+        end
+        return 0;
+    endfunction
+
+    task automatic act_disable_event(input int lane, input int start, input int length);
+        int          actuator;
+        logic [31:0] ctrl;
+        logic [31:0] misses_before;
+        logic [31:0] misses_after;
+
+        actuator = lane / 2;
+        ctrl = reg_shadow[REG_CTRL / 4];
+        ctrl[4 + actuator] = 1'b0;
+        reg_write(REG_CTRL, ctrl);
+        $display("bench: ACT_ENABLE[%0d] cleared by cycle %0d, last wr_phase%0d change in cycle %0d", actuator,
+                 epoch_cycle, actuator, resolve_count[actuator] ? resolve_epoch[actuator][resolve_count[actuator] - 1] : 0);
+        wait_core(4);
+        act_off_phase[actuator]  = actuator ? wr_phase1 : wr_phase0;
+        act_off_failed[actuator] = 0;
+        act_off[actuator]        = 1;
+        act_off_count++;
+        reg_read(REG_MISS_COUNT, misses_before);
+
+        do begin
+            wait_rclk(lane, 1);
+            #(EVENT_POLL_NS);
+        end while (lane_line[lane] < start + length);
+        act_off[actuator] = 0;
+        ctrl = reg_shadow[REG_CTRL / 4];
+        ctrl[4 + actuator] = 1'b1;
+        reg_write(REG_CTRL, ctrl);
+
+        // A restarted actuator is unlocked, so no miss can come this soon
+        reg_read(REG_MISS_COUNT, misses_after);
+        if (misses_after[16 * actuator +: 16] !== misses_before[16 * actuator +: 16]) begin
+            fail($sformatf("MISS_COUNT of actuator %0d went from %0d to %0d while it was disabled", actuator,
+                           misses_before[16 * actuator +: 16], misses_after[16 * actuator +: 16]));
+        end
+
+        // Packets of the old run still in the link are checked against the old state
+        wait (!ready_blocked);
+        wait_core(16);
+        restart_oracle(actuator);
+    endtask
+
+    // A restart gives wedge 0 the same code each time and an abandoned slot
+    // leaves the code, so codes repeat. Every wr_phase change must instead go
+    // to the code of the next received packet that carries a new code.
+    task automatic check_phase_received(input int actuator);
+        logic [9:0] current;
+        int         change;
+
+        current = 10'd0;
+        change  = 0;
+        if (core_cycle >= TRACE_CYCLES) fail("run longer than the wr_phase trace");
+        for (int rx = 0; rx < rx_count[actuator]; rx++) begin
+            logic [9:0] code;
+            code = rx_word[actuator][rx][0][25:16];
+            if (code == current) continue;
+            if (change >= resolve_count[actuator] || resolve_code[actuator][change] !== code) begin
+                fail($sformatf("actuator %0d packet %0d with code %h: wr_phase%0d change %0d is %h", actuator, rx,
+                               code, actuator, change, change < resolve_count[actuator] ?
+                               resolve_code[actuator][change] : 10'h0));
+                return;
+            end
+            current = code;
+            change++;
+        end
+        for (; change < resolve_count[actuator]; change++) begin
+            if (resolve_epoch[actuator][change] + 64 < run_end_epoch) begin
+                fail($sformatf("wr_phase%0d changed to %h in cycle %0d with no packet", actuator,
+                               resolve_code[actuator][change], resolve_epoch[actuator][change]));
+                return;
+            end
+        end
+    endtask
+
+    always @(negedge core_clk) begin
+        logic [9:0] phase_pin [2];
+        logic       gate_pin  [2];
+
+        phase_pin[0] = wr_phase0;
+        phase_pin[1] = wr_phase1;
+        gate_pin[0]  = wr_gate0;
+        gate_pin[1]  = wr_gate1;
+        for (int actuator = 0; actuator < 2; actuator++) begin
+            if (act_off[actuator] && !act_off_failed[actuator] &&
+                (gate_pin[actuator] !== 1'b0 || phase_pin[actuator] !== act_off_phase[actuator])) begin
+                fail($sformatf("actuator %0d disabled: wr_gate %b, wr_phase %h after %h", actuator,
+                               gate_pin[actuator], phase_pin[actuator], act_off_phase[actuator]));
+                act_off_failed[actuator] = 1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write gate rule
+    // ------------------------------------------------------------------------
+
+    // In the gate runs every wedge slot changes wr_phase, so change n is the
+    // resolution of packet n. The expected gate of each wedge is rebuilt from
+    // its stamp, its schedule word and the next resolution, and compared with
+    // wr_gate in every cycle up to the last resolution. Where a resolution
+    // opens or cuts a gate, the gate may follow one cycle late.
+
+    localparam int TRACE_CYCLES = 32768;
+
+    bit         gate_trace    [2][TRACE_CYCLES];
+    longint     resolve_epoch [2][PACKETS];
+    logic [9:0] resolve_code  [2][PACKETS];
+    int         resolve_count [2];
+    logic [9:0] trace_phase   [2];
+
+    function automatic bit gate_rule_run();
+        return test_name.substr(0, 4) == "gate_";
+    endfunction
+
+    always @(negedge core_clk) begin
+        logic [9:0] phase_pin [2];
+
+        phase_pin[0] = wr_phase0;
+        phase_pin[1] = wr_phase1;
+        if (!files_ready || !rst_core_n) begin
+            resolve_count = '{0, 0};
+            trace_phase   = '{10'd0, 10'd0};
+        end else if (epoch_cycle < TRACE_CYCLES && !run_over) begin
+            gate_trace[0][epoch_cycle] = wr_gate0 === 1'b1;
+            gate_trace[1][epoch_cycle] = wr_gate1 === 1'b1;
+            for (int actuator = 0; actuator < 2; actuator++) begin
+                if (epoch_cycle > 4 && phase_pin[actuator] !== trace_phase[actuator] &&
+                    resolve_count[actuator] < PACKETS) begin
+                    resolve_epoch[actuator][resolve_count[actuator]] = epoch_cycle;
+                    resolve_code[actuator][resolve_count[actuator]]  = phase_pin[actuator];
+                    resolve_count[actuator]++;
+                end
+                trace_phase[actuator] = phase_pin[actuator];
+            end
+        end
+    end
+
+    task automatic check_gate_rule(input int actuator);
+        byte    expected [TRACE_CYCLES];
+        int     count;
+        int     opened;
+        int     wrong;
+        longint offset;
+        bit     offset_set;
+
+        count = rx_count[actuator] < resolve_count[actuator] ? rx_count[actuator] : resolve_count[actuator];
+        if (count < 4) begin
+            fail($sformatf("gate rule: actuator %0d has %0d resolutions", actuator, count));
+            return;
+        end
+        for (int i = 0; i < count; i++) begin
+            if (resolve_code[actuator][i] !== rx_word[actuator][i][0][25:16]) begin
+                fail($sformatf("gate rule: wr_phase%0d change %0d to %h, packet %0d has code %h", actuator, i,
+                               resolve_code[actuator][i], i, rx_word[actuator][i][0][25:16]));
+                return;
+            end
+        end
+
+        // Offset of the stamp timebase, from the first gate due well inside its slot
+        offset     = 0;
+        offset_set = 0;
+        for (int i = 0; i + 1 < count && !offset_set; i++) begin
+            logic [31:0] schedule;
+            longint      due;
+            schedule = sched_shadow[actuator][rx_word[actuator][i][0][7:0]];
+            due      = longint'(rx_word[actuator][i][3]) + longint'(schedule[25:16]);
+            if (!schedule[15] || schedule[31:26] == 0) continue;
+            if (due < resolve_epoch[actuator][i] + 16 || due + 16 > resolve_epoch[actuator][i + 1]) continue;
+            for (longint c = due - 8; c <= due + 8 && c > 0 && c < TRACE_CYCLES; c++) begin
+                if (gate_trace[actuator][c] && !gate_trace[actuator][c - 1]) begin
+                    offset     = c - due;
+                    offset_set = 1;
+                    break;
+                end
+            end
+        end
+
+        // Expected gate, 2 where either level is allowed
+        for (longint c = resolve_epoch[actuator][0]; c < resolve_epoch[actuator][count - 1]; c++) expected[c] = 0;
+        opened = 0;
+        for (int i = 0; i + 1 < count; i++) begin
+            logic [31:0] schedule;
+            longint      resolved;
+            longint      following;
+            longint      open;
+            longint      close;
+            schedule  = sched_shadow[actuator][rx_word[actuator][i][0][7:0]];
+            resolved  = resolve_epoch[actuator][i];
+            following = resolve_epoch[actuator][i + 1];
+            if (!sched_known[actuator][rx_word[actuator][i][0][7:0]]) begin
+                fail($sformatf("gate rule: schedule word %0d not written", rx_word[actuator][i][0][7:0]));
+                return;
+            end
+            if (!schedule[15] || schedule[31:26] == 0) continue;
+            open  = longint'(rx_word[actuator][i][3]) + longint'(schedule[25:16]) + offset;
+            if (open < resolved) open = resolved;
+            if (open >= following) continue;
+            close = open + 8 * longint'(schedule[31:26]);
+            if (close > following) close = following;
+            for (longint c = open; c < close; c++) expected[c] = 1;
+            if (open == resolved) expected[open] = 2;
+            if (close == following) expected[close] = 2;
+            opened++;
+        end
+
+        wrong = 0;
+        for (longint c = resolve_epoch[actuator][0]; c < resolve_epoch[actuator][count - 1]; c++) begin
+            if (expected[c] != 2 && byte'(gate_trace[actuator][c]) != expected[c]) begin
+                int wedge;
+                wedge = 0;
+                while (wedge + 1 < count && resolve_epoch[actuator][wedge + 1] <= c) wedge++;
+                wrong++;
+                if (wrong <= 8) begin
+                    fail($sformatf("gate rule: wr_gate%0d %0d in cycle %0d, %0d cycles after wedge %0d resolved",
+                                   actuator, gate_trace[actuator][c], c, c - resolve_epoch[actuator][wedge],
+                                   rx_word[actuator][wedge][0][7:0]));
+                end
+            end
+        end
+        $display("bench: actuator %0d gate rule, %0d slots, %0d gates expected, %0d cycles wrong, offset %0d%0s",
+                 actuator, count, opened, wrong, offset, offset_set ? "" : ", assumed");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1598,6 +1870,215 @@ module gimbalring_tb;
             saved = data;
             epoch  = core_resets;
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset at an AXI edge
+    // ------------------------------------------------------------------------
+
+    // Each entry of edge_resets.hex presents a transfer for the next axi_clk
+    // edge and pulls rst_core_n low the given time before that edge, after the
+    // master has sampled the ready outputs. Transfers: 0 read of ID, 1 write
+    // of WINDOW, 2 both, 3 a write and a read of schedule words.
+
+    localparam logic [15:0] EDGE_SRAM_WRITE = SCHED0_BASE + 16'h0320;
+    localparam logic [15:0] EDGE_SRAM_READ  = SCHED0_BASE + 16'h0324;
+    localparam logic [31:0] EDGE_SRAM_WORD  = 32'h3C5A_96E1;
+
+    bit edge_sweep_done = 0;
+
+    task automatic edge_reset_event(input int number);
+        int          transfer;
+        real         before_ns;
+        real         low_ns;
+        logic [31:0] window;
+        logic [31:0] read_data;
+        logic [1:0]  read_response;
+        logic [1:0]  write_response;
+        bit          read_aborted;
+        bit          write_aborted;
+
+        transfer  = int'(edge_reset_mem[3 * number]);
+        before_ns = real'(edge_reset_mem[3 * number + 1]) / 1000.0;
+        low_ns    = real'(edge_reset_mem[3 * number + 2]) / 1000.0;
+        if (transfer > 3 || before_ns <= 0.0 || before_ns >= period_ns || low_ns < 4.0 * period_ns) begin
+            fail($sformatf("edge_resets.hex entry %0d unreadable", number));
+            return;
+        end
+        window         = {16'(160 + number), 16'(16 + number % 8)};
+        read_response  = 'x;
+        write_response = 'x;
+        read_aborted   = 0;
+        write_aborted  = 0;
+
+        fork
+            if (transfer == 0 || transfer == 2) axi_read(REG_ID, 0, read_data, read_response, read_aborted);
+            if (transfer == 1 || transfer == 2) begin
+                axi_write(REG_WINDOW, window, 4'hF, 0, 0, write_response, write_aborted);
+            end
+            if (transfer == 3) begin
+                axi_write(EDGE_SRAM_WRITE, {16'(number), 16'hA5C3}, 4'hF, 0, 0, write_response, write_aborted);
+            end
+            if (transfer == 3) axi_read(EDGE_SRAM_READ, 0, read_data, read_response, read_aborted);
+            begin
+                // Valids rise 1 ns after an axi_clk edge, and the next edge
+                // follows two core cycles later
+                wait (s_axi_arvalid === 1'b1 || s_axi_awvalid === 1'b1);
+                #(2.0 * period_ns - AXI_DRIVE_NS - before_ns);
+                rst_core_n = 1'b0;
+                core_resets++;
+                #(low_ns);
+                rst_core_n = 1'b1;
+                reg_shadow[REG_STICKY / 4] = '0;
+            end
+        join
+
+        if ((transfer == 0 || transfer == 2) &&
+            (read_aborted || read_response !== RESP_OKAY || read_data !== ID_VALUE)) begin
+            fail($sformatf("read of ID %0.1f ns before the edge of core reset %0d: %h response %b", before_ns,
+                           number, read_data, read_response));
+        end
+        if (transfer == 1 || transfer == 2) begin
+            if (write_aborted || write_response !== RESP_OKAY) begin
+                fail($sformatf("write of WINDOW %0.1f ns before the edge of core reset %0d: response %b",
+                               before_ns, number, write_response));
+            end
+            check_read(REG_WINDOW, window, 32'hFFFF_FFFF, $sformatf("WINDOW written across core reset %0d", number));
+        end
+
+        // A pending SRAM-window transfer may end with SLVERR and data 0
+        if (transfer == 3) begin
+            if (write_aborted || !(write_response inside {RESP_OKAY, RESP_SLVERR})) begin
+                fail($sformatf("SRAM write %0.1f ns before the edge of core reset %0d: response %b", before_ns,
+                               number, write_response));
+            end
+            if (read_aborted || !(read_response === RESP_OKAY && read_data === EDGE_SRAM_WORD ||
+                                  read_response === RESP_SLVERR && read_data === 32'd0)) begin
+                fail($sformatf("SRAM read %0.1f ns before the edge of core reset %0d: %h response %b", before_ns,
+                               number, read_data, read_response));
+            end
+        end
+    endtask
+
+    task automatic edge_reset_sweep();
+        reg_write(EDGE_SRAM_READ, EDGE_SRAM_WORD);
+        axi_watch = 1;
+        for (int number = 0; number < edge_reset_count && !run_over; number++) begin
+            edge_reset_event(number);
+            wait_core(6);
+        end
+        axi_watch       = 0;
+        edge_sweep_done = !run_over;
+    endtask
+
+    // The AXI outputs are timed on axi_clk, so they may change only just after
+    // an axi_clk edge. They are sampled 0.1 ns after every falling core_clk
+    // edge and 0.1 ns before the next rising edge, and must hold from the first
+    // sample after one axi_clk edge to the last sample before the next.
+    localparam real AXI_HOLD_NS = 0.1;
+
+    bit          axi_watch      = 0;
+    bit          axi_held_known = 0;
+    logic [40:0] axi_held;
+
+    task automatic axi_hold_sample(input string where);
+        logic [40:0] outputs;
+        outputs = axi_outputs();
+        if (!axi_watch || !rst_axi_n) begin
+            axi_held_known = 0;
+        end else if (!axi_held_known) begin
+            axi_held       = outputs;
+            axi_held_known = 1;
+        end else if (outputs !== axi_held) begin
+            fail($sformatf("AXI outputs changed %s, away from an axi_clk edge (ready %b to %b, valid %b to %b)", where,
+                           {axi_held[40:39], axi_held[35]}, {outputs[40:39], outputs[35]},
+                           {axi_held[38], axi_held[34]}, {outputs[38], outputs[34]}));
+            axi_held = outputs;
+        end
+    endtask
+
+    always @(negedge core_clk) begin
+        bit edge_next;
+        edge_next = axi_phase === 1'b1;
+        #(AXI_HOLD_NS);
+        axi_hold_sample("after a falling core_clk edge");
+        #(period_ns / 2.0 - 2.0 * AXI_HOLD_NS);
+        axi_hold_sample("before a rising core_clk edge");
+        if (edge_next) axi_held_known = 0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Open outcomes and the timing-error bound
+    // ------------------------------------------------------------------------
+
+    // Consecutive choice packets with one index and half are the outcomes the
+    // design may give one slot, and one of them must arrive.
+    task automatic check_choices(input int actuator);
+        int          packet;
+        int          first;
+        bit          arrived;
+        logic [31:0] w0;
+        logic [31:0] w0_first;
+
+        packet = 0;
+        while (packet < expect_count[actuator]) begin
+            if (!packet_choice(actuator, packet)) begin
+                packet++;
+                continue;
+            end
+            first    = packet;
+            w0_first = expect_word(actuator, first, 0);
+            arrived  = 0;
+            do begin
+                for (int rx = 0; rx < rx_count[actuator]; rx++) begin
+                    if (rx_packet[actuator][rx] == packet) arrived = 1;
+                end
+                packet++;
+                w0 = expect_word(actuator, packet, 0);
+            end while (packet < expect_count[actuator] && packet_choice(actuator, packet) && w0[8:0] == w0_first[8:0]);
+            if (!arrived) begin
+                fail($sformatf("actuator %0d wedge %0d half %0d: none of packets %0d to %0d arrived", actuator,
+                               w0_first[7:0], w0_first[8], first, packet - 1));
+            end
+        end
+    endtask
+
+    // Wedges in place with equal burst phases give timing errors near 0, so
+    // a valid te beyond the bound was measured against a stale reference.
+    task automatic check_te_limit();
+        int largest;
+        int checked;
+
+        if ($isunknown(te_limit_mem[0])) begin
+            fail("te_limit.hex unreadable");
+            return;
+        end
+        largest = 0;
+        checked = 0;
+        for (int actuator = 0; actuator < 2; actuator++) begin
+            for (int rx = 0; rx < rx_count[actuator]; rx++) begin
+                logic [31:0] w0;
+                int          te;
+                w0 = rx_word[actuator][rx][0];
+                te = int'($signed(rx_word[actuator][rx][1][31:16]));
+                if (!w0[29] || w0[30]) continue;
+                if (te < 0) te = -te;
+                if (te > largest) largest = te;
+                checked++;
+                if (te > int'(te_limit_mem[0])) begin
+                    fail($sformatf("actuator %0d wedge %0d: valid te %0d, beyond %0d for wedges in place", actuator,
+                                   w0[7:0], $signed(rx_word[actuator][rx][1][31:16]), te_limit_mem[0]));
+                end
+            end
+        end
+        if (checked < 4) fail($sformatf("only %0d valid timing errors to bound", checked));
+        $display("FIGURE te_largest %0d", largest);
+    endtask
+
+    task automatic reset_case_checks();
+        for (int actuator = 0; actuator < 2; actuator++) check_choices(actuator);
+        if (have_te_limit) check_te_limit();
+        if (edge_reset_count > 0 && !edge_sweep_done) fail("core resets at AXI edges not finished by the run length");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1842,7 +2323,11 @@ module gimbalring_tb;
             turnaround_mapped[actuator] = have_lastb && !have_resets &&
                                           lastb_count[2 * actuator] == measured_count[actuator] &&
                                           lastb_count[2 * actuator + 1] == measured_count[actuator];
-            check_phase_sequence(actuator);
+            if (act_events()) begin
+                check_phase_received(actuator);
+            end else begin
+                check_phase_sequence(actuator);
+            end
         end
         if (turnaround_count > 0) begin
             $display("FIGURE turnaround_cycles %0d", worst_turnaround);
@@ -1851,8 +2336,11 @@ module gimbalring_tb;
         end
 
         // Write gates, where every packet is in hand
-        if (!have_resets && (counts_mem[3] === 32'd0 || counts_mem[3] === END_MARK) &&
-            packets_complete) begin
+        if (gate_rule_run()) begin
+            check_gate_rule(0);
+            check_gate_rule(1);
+        end else if (!have_resets && !act_events() && (counts_mem[3] === 32'd0 || counts_mem[3] === END_MARK) &&
+                     packets_complete) begin
             check_gates(0);
             check_gates(1);
         end
@@ -1910,6 +2398,8 @@ module gimbalring_tb;
                 $display("FIGURE te_identical%0d %0d", actuator, measured);
             end
         end
+
+        reset_case_checks();
 
         total = rx_count[0] + rx_count[1];
         $display("FIGURE packets %0d", total);
@@ -2020,6 +2510,7 @@ module gimbalring_tb;
             if (history_enable) history_reader();
             if (test_name == "sram_access") sram_traffic();
             if (test_name == "workload") timebase_watch();
+            if (edge_reset_count > 0) edge_reset_sweep();
         join_none
 
         while (core_cycle < end_cycle) @(negedge core_clk);

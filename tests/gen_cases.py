@@ -18,6 +18,7 @@ import gimbalring_model as model  # noqa: E402
 from gimbalring_model import (  # noqa: E402
     CORE_PERIOD_PS, MARK_LENGTH, BURST_LENGTH, Config, Event, schedule_word,
     EVENT_LANE_RESET, EVENT_LANE_DISABLE, EVENT_CORE_RESET, EVENT_AXI_RESET, EVENT_READY_LOW,
+    EVENT_ACT_DISABLE, LATENCY_CONTROL, LATENCY_RESULT,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -107,6 +108,8 @@ class Case:
     quiet: list = field(default_factory=lambda: [[], [], [], []])
     extra_edges: int = 0
     same_pairs: bool = False
+    te_limit: int = 0
+    edge_resets: list = field(default_factory=list)
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
@@ -463,6 +466,267 @@ def case_capture():
 
 
 # -----------------------------------------------------------------------------
+# Write gate runs
+# -----------------------------------------------------------------------------
+
+GATE_WEDGES = 16
+
+
+def gate_config(seed, patterns):
+    """Short wedges with the schedule words taken in turn from patterns of
+    (write_enable, gate_delay, gate_length)."""
+    config = base_config(seed, wedges=GATE_WEDGES)
+    config.wedge_cycles = 200
+    config.wedge_samples = 640
+    config.burst_a_offset = 24
+    config.burst_b_offset = 96
+    config.timeout = 140
+    for actuator in range(2):
+        for index in range(GATE_WEDGES):
+            base = config.sched[actuator][index] & 0x3FF
+            enable, delay, length = patterns[index % len(patterns)]
+            config.sched[actuator][index] = schedule_word(base, enable, delay, length)
+    return config
+
+
+def gate_case(name, seed, periods, patterns, summary):
+    config = gate_config(seed, patterns)
+    wedges = random_wedges(GATE_WEDGES, seed)
+    return Case(name, seed, periods, wedges, config, summary, samples_per_wedge=640)
+
+
+def check_gate_margins(case, result):
+    """The bench maps each wr_phase change onto one packet, so consecutive
+    codes must differ, and no gate decision may lie near a resolution."""
+    for actuator in range(2):
+        own = [p for p in result.packets if p.actuator == actuator]
+        codes = [0] + [p.phase for p in own]
+        if any(a == b for a, b in zip(codes, codes[1:])):
+            raise model.AmbiguousCase(f"{case.name}: actuator {actuator} repeats a phase code")
+        for packet, following in zip(own, own[1:]):
+            schedule = packet.schedule
+            delay = (schedule >> 16) & 0x3FF
+            length = 8 * (schedule >> 26)
+            if not (schedule >> 15) & 1 or not length:
+                continue
+            resolved = packet.time - LATENCY_RESULT
+            due = packet.stamp + delay
+            if due > resolved - model.TOLERANCE:
+                for time in (resolved, following.time - LATENCY_RESULT):
+                    for edge in (due, due + length):
+                        if abs(edge - time) < 2 * model.TOLERANCE:
+                            raise model.AmbiguousCase(f"{case.name}: gate of wedge {packet.index} "
+                                                      f"{edge - time:.1f} cycles from a resolution")
+
+
+def case_gate_pending():
+    patterns = [(1, 600, 4), (0, 5, 9)]
+    return gate_case("gate_pending", 21, [mhz(71.0), mhz(77.0), mhz(73.5), mhz(75.0)], patterns,
+                     "Even wedges write with a gate delay of 600, odd ones do not write. Every "
+                     "gate is still waiting when the next wedge resolves, so no gate opens.")
+
+
+def case_gate_due():
+    patterns = [(1, 600, 4), (1, 5, 9)]
+    return gate_case("gate_due", 22, [mhz(76.0), mhz(70.5), mhz(72.0), mhz(78.0)], patterns,
+                     "As gate_pending, but odd wedges write with a gate delay of 5, which has "
+                     "passed when they resolve, so their gates open as they resolve.")
+
+
+# Stamp to resolution in these runs, from the model's nominal latencies
+GATE_RESOLUTION = 70
+
+
+def case_gate_spacing():
+    boundary = 200 + GATE_RESOLUTION
+    patterns = [(1, 188, 16), (0, 5, 9), (1, 212, 4), (1, boundary + 24, 4), (1, 5, 2),
+                (1, boundary - 24, 6)]
+    return gate_case("gate_spacing", 23, [mhz(74.0), mhz(72.5), mhz(77.5), mhz(70.0)], patterns,
+                     "Gate delays 12 below and above the wedge spacing, and 24 below and above "
+                     "the next wedge's resolution, with gates cut by the next wedge.")
+
+
+# -----------------------------------------------------------------------------
+# Actuator disable runs
+# -----------------------------------------------------------------------------
+
+DISABLE_SWEEP = [n // 2 for n in range(18)]
+ENABLE_AFTER = 70
+STALL_BEFORE = 30
+
+
+def disable_case(name, seed, periods, missed, stalled, summary):
+    """CTRL clears ACT_ENABLE[0] once per two wedges, at a series of offsets
+    from the model's decision of a locked wedge slot (a measurement, or a miss
+    of a wedge lost on both lanes), and sets it again in the filler."""
+    # The design resolves a measurement about 12 core cycles after the model's
+    # nominal time and a miss about 3, so the sweeps start at 5 and -3
+    sweep_start = -3 if missed else 5
+    offsets = [-30] + [sweep_start + step for step in DISABLE_SWEEP] + [40]
+    count = 2 * len(offsets) + 2
+    wedges = random_wedges(count, seed)
+    targets = list(range(1, count - 1, 2))
+
+    # The port places the clear on axi_clk edges only, so each offset is run
+    # twice, once with the slot moved by about one core cycle (its wedge and
+    # the wedge before it, from which a miss is timed)
+    for number, index in enumerate(targets):
+        wedges[index - 1].jitter = wedges[index].jitter = 3 * (number % 2)
+        if missed:
+            wedges[index].lost = (0, 1)
+    config = base_config(seed)
+    case = Case(name, seed, periods, wedges, config, summary)
+
+    # Decision times from the model without events
+    lines = case.render(max(int(edges[-1]) for edges in case.edges) + 64)
+    plain = model.run_model(config, case.periods, lines, [], 40000)
+    measured = plain.measurements[0]
+    first = measured[0]["stamp"]
+    by_wedge = {int(round((m["stamp"] - first) / config.wedge_cycles)): m for m in measured}
+    for index, offset in zip(targets, offsets):
+        if missed:
+            decision = by_wedge[index - 1]["stamp"] + config.wedge_cycles + config.timeout + 1
+        else:
+            decision = by_wedge[index]["time"]
+        time = decision + offset - LATENCY_CONTROL
+        line = int(np.ceil(time * CORE_PERIOD_PS / case.periods[0]))
+        length = int(np.ceil(ENABLE_AFTER * CORE_PERIOD_PS / case.periods[0]))
+        case.events.append(Event(EVENT_ACT_DISABLE, 0, line, length))
+        if stalled:
+            start = line - int(np.ceil(STALL_BEFORE * CORE_PERIOD_PS / case.periods[0]))
+            case.events.append(Event(EVENT_READY_LOW, 0, start, line + length + 20 - start))
+    return case
+
+
+def case_disable_accept():
+    return disable_case("disable_accept", 31, [mhz(72.0), mhz(75.0), mhz(70.8), mhz(77.2)], False, False,
+                        "ACT_ENABLE[0] is cleared once per two wedges at offsets of -30, 5 to 13 "
+                        "(twice each) and 40 core cycles from the decision of a measured slot, and "
+                        "set again 70 cycles later.")
+
+
+def case_disable_miss():
+    return disable_case("disable_miss", 32, [mhz(73.0), mhz(76.5), mhz(71.2), mhz(74.4)], True, False,
+                        "As disable_accept, at offsets of -30, -3 to 5 and 40 from the timeout of a "
+                        "wedge lost on lanes 0 and 1.")
+
+
+def case_disable_accept_stalled():
+    return disable_case("disable_accept_stalled", 33, [mhz(77.0), mhz(71.5), mhz(75.5), mhz(70.3)], False, True,
+                        "As disable_accept, with res_ready low from 30 cycles before each disable "
+                        "until after the enable.")
+
+
+def case_disable_miss_stalled():
+    return disable_case("disable_miss_stalled", 34, [mhz(70.6), mhz(74.8), mhz(76.1), mhz(72.9)], True, True,
+                        "As disable_miss, with res_ready low from 30 cycles before each disable "
+                        "until after the enable.")
+
+
+# -----------------------------------------------------------------------------
+# Lane reset near a wedge
+# -----------------------------------------------------------------------------
+
+REFERENCE_WEDGES = 12
+REFERENCE_TARGETS = (1, 4, 7, 10)
+TE_NEAR_LIMIT = 64
+
+
+def reference_case(name, seed, periods, burst_b_offset, plans, summary):
+    """Every wedge exactly in place with the same burst phases, so every valid
+    te is within a few units of 0. plans holds, for each pair, the (offset,
+    length) in core cycles of a reset of its second lane after wedges 1, 4, 7
+    and 10, counted from the last sample of burst B at that lane's pins."""
+    config = base_config(seed, taps=False)
+    config.wedge_samples = 1040
+    config.burst_a_offset = 24
+    config.burst_b_offset = burst_b_offset
+    wedges = [Wedge(delay=0.2, radial=0.1, amplitude=24.0, balance=0.92, mark_amplitude=24)
+              for _ in range(REFERENCE_WEDGES)]
+    case = Case(name, seed, periods, wedges, config, summary, samples_per_wedge=1040, te_limit=TE_NEAR_LIMIT)
+    for pair, plan in enumerate(plans):
+        lane = 2 * pair + 1
+        for wedge, (offset, length) in zip(REFERENCE_TARGETS, plan):
+            last = case.edge_of(lane, case.wedge_at[lane][wedge] + burst_b_offset + BURST_LENGTH - 1)
+            edges = round(offset * CORE_PERIOD_PS / case.periods[lane])
+            span = max(1, round(length * CORE_PERIOD_PS / case.periods[lane]))
+            case.events.append(Event(EVENT_LANE_RESET, lane, last + edges, span))
+    return case
+
+
+REFERENCE_CLOCKS = [mhz(71.0), mhz(78.0), mhz(73.5), mhz(77.5)]
+
+
+def case_lane_reset_accept1():
+    plans = [[(33, n) for n in (1, 2, 3, 4)], [(34, n) for n in (1, 2, 3, 4)]]
+    return reference_case("lane_reset_accept1", 51, REFERENCE_CLOCKS, 96, plans,
+                          "Lanes 1 and 3 are reset 33 and 34 core cycles after burst B of wedges 1, 4, 7 "
+                          "and 10, for 1 to 4 cycles, as the measurement waits for acceptance.")
+
+
+def case_lane_reset_accept2():
+    plans = [[(35, n) for n in (1, 2, 3, 4)], [(33, 2), (34, 4), (35, 1), (35, 3)]]
+    return reference_case("lane_reset_accept2", 52, REFERENCE_CLOCKS, 96, plans,
+                          "As lane_reset_accept1, at 35 cycles, and on lane 3 at 33 to 35.")
+
+
+def case_lane_reset_burst1():
+    plans = [[(11, n) for n in (1, 2, 3, 4)], [(12, n) for n in (1, 2, 3, 4)]]
+    return reference_case("lane_reset_burst1", 53, REFERENCE_CLOCKS, 88, plans,
+                          "BURST_B_OFFSET = 88. Lanes 1 and 3 are reset 11 and 12 cycles after burst B, "
+                          "for 1 to 4 cycles, ending before the burst-A result reaches the error calculator.")
+
+
+def case_lane_reset_burst2():
+    plans = [[(13, n) for n in (1, 2, 3, 4)], [(12, 4), (12, 3), (11, 2), (13, 1)]]
+    return reference_case("lane_reset_burst2", 54, REFERENCE_CLOCKS, 88, plans,
+                          "As lane_reset_burst1, at 13 cycles, and on lane 3 at 11 to 13.")
+
+
+def case_lane_reset_result1():
+    plans = [[(offset, 2) for offset in (16, 17, 18, 19)], [(offset, 2) for offset in (20, 21, 22, 23)]]
+    return reference_case("lane_reset_result1", 55, REFERENCE_CLOCKS, 96, plans,
+                          "Lanes 1 and 3 are reset for 2 cycles 16 to 23 cycles after burst B, once both "
+                          "lanes' results have left the demodulators.")
+
+
+def case_lane_reset_result2():
+    plans = [[(offset, 2) for offset in (24, 25, 26, 27)], [(offset, 2) for offset in (28, 29, 30, 31)]]
+    return reference_case("lane_reset_result2", 56, REFERENCE_CLOCKS, 96, plans,
+                          "As lane_reset_result1, 24 to 31 cycles after burst B.")
+
+
+def case_lane_reset_result3():
+    plans = [[(32, 2), (16, 1), (24, 1), (32, 4)], [(16, 4), (20, 3), (28, 1), (32, 2)]]
+    return reference_case("lane_reset_result3", 57, REFERENCE_CLOCKS, 96, plans,
+                          "As lane_reset_result1, 16 to 32 cycles after burst B, for 1 to 4 cycles.")
+
+
+# -----------------------------------------------------------------------------
+# Core reset at an AXI handshake
+# -----------------------------------------------------------------------------
+
+EDGE_OFFSETS_PS = range(500, 6001, 500)
+EDGE_TRANSFERS = 4
+
+
+def case_core_reset_edge():
+    """For each offset and transfer, rst_core_n falls the offset before the
+    axi_clk edge for which the transfer is presented and is held 4 to 6 core
+    cycles."""
+    resets = []
+    for number, offset in enumerate(EDGE_OFFSETS_PS):
+        for transfer in range(EDGE_TRANSFERS):
+            resets.append((transfer, offset, (4 + (number + transfer) % 3) * CORE_PERIOD_PS))
+    case = Case("core_reset_edge", 41, [mhz(78.0), mhz(78.0), mhz(78.0), mhz(78.0)], [], Config(wedges=16),
+                "No lane traffic. rst_core_n falls 0.5 to 6.0 ns before the axi_clk edge of a read, a "
+                "write, both, or an SRAM-window write and read.", edge_resets=resets)
+    for lane in range(4):
+        case.quiet[lane].append((0, 1 << 40))
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Output
 # -----------------------------------------------------------------------------
 
@@ -520,7 +784,9 @@ def generate(case):
         measured = [p.time for p in own if not p.missed]
         horizon = max(measured, default=0) + model.TOLERANCE
         for packet in own:
-            packet.optional = int((packet.missed and packet.time > horizon) or packet.dropped)
+            packet.optional = int((packet.missed and packet.time > horizon) or packet.dropped or packet.in_flight)
+            if packet.choice:
+                packet.optional = model.OPTIONAL_CHOICE
 
     folder = CASES / case.name
     if folder.exists():
@@ -556,6 +822,10 @@ def generate(case):
         for event in sorted(case.events, key=lambda e: e.line * case.periods[e.lane]):
             event_lines += [event.kind, event.lane, event.line, event.length]
         write_hex(folder / "events.hex", event_lines + [END])
+    if case.te_limit:
+        write_hex(folder / "te_limit.hex", [case.te_limit])
+    if case.edge_resets:
+        write_hex(folder / "edge_resets.hex", [value for entry in case.edge_resets for value in entry] + [END])
     return result, run_cycles, traffic_cycles
 
 
@@ -574,13 +844,19 @@ def report(case, result, run_cycles):
 def main():
     builders = [case_workload, case_lane_reset, case_core_reset, case_axi_reset, case_sync_marks,
                 case_phase_invariance, case_backpressure, case_registers, case_sram_access,
-                case_overflow, case_track_wrap, case_capture]
+                case_overflow, case_track_wrap, case_capture,
+                case_gate_pending, case_gate_due, case_gate_spacing,
+                case_disable_accept, case_disable_miss, case_disable_accept_stalled, case_disable_miss_stalled,
+                case_lane_reset_accept1, case_lane_reset_accept2, case_lane_reset_burst1, case_lane_reset_burst2,
+                case_lane_reset_result1, case_lane_reset_result2, case_lane_reset_result3, case_core_reset_edge]
     selected = sys.argv[1:]
     for builder in builders:
         case = builder()
         if selected and case.name not in selected:
             continue
         result, run_cycles, _ = generate(case)
+        if case.name.startswith("gate_"):
+            check_gate_margins(case, result)
         report(case, result, run_cycles)
 
 

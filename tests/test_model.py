@@ -82,3 +82,25 @@ def test_wrong_pattern_is_rejected():
         samples[40 + bit] = 24 if (inverted >> bit) & 1 else -24
     with pytest.raises(AssertionError):
         assert model.find_marks(samples, config) == [40]
+
+
+def test_lane_reset_reference_rule():
+    config = model.Config()
+    spacing = 256 * config.wedge_samples
+
+    def wedge(number, t_value):
+        return dict(time=100 + 300 * number, stamp=50 + 300 * number, sample_end=80 + 300 * number,
+                    t_value=t_value & 0xFFFFFFFF, re=0, qualified=1, at_risk=False)
+
+    def packets(reset):
+        items = [wedge(0, 7000), wedge(1, 7000 + spacing + 5), wedge(2, 91234), wedge(3, 91234 + spacing - 3)]
+        sequencer = model.Sequencer(0, config, [reset])
+        return sequencer.run(items, [(reset, model.EVENT_LANE_RESET)], 1100)
+
+    # Samples before the reset, accepted after it
+    got = [(p.te_valid, p.te, p.choice) for p in packets(385)]
+    assert got == [(0, 0, 0), (0, 0, 0), (0, 0, 0), (1, -3, 0)]
+
+    # Reset within the tolerance of the acceptance: either outcome
+    got = [(p.te_valid, p.te, p.choice) for p in packets(398)]
+    assert got == [(0, 0, 0), (1, 5, 1), (0, 0, 2), (0, 0, 0), (1, -3, 0)]

@@ -20,23 +20,34 @@ repository root, prints one line per item that starts with ``PASS`` or
 non-zero on ``FAIL``. A missing file, tool or report section, an unparsed
 line, a crash or a time-out gives ``FAIL``, never ``PASS``.
 
-``tests/test_checks.py`` runs every script on a small good input, which must
-pass, and on a deliberately bad one, which must fail. The inputs are in
-``tests/cases/checks/``. The four-lane netlists are placed and given estimated
-parasitics by ``tests/cases/checks/build_lanes.tcl`` at test time.
+``tests/test_checks.py`` runs each of these four scripts on a small good
+input, which must pass, and on a deliberately bad one, which must fail. The
+inputs are in ``tests/cases/checks/``. The four-lane netlists are placed and
+given estimated parasitics by ``tests/cases/checks/build_lanes.tcl`` at test
+time.
+
+Three more scripts check the RTL where the twelve runs of the sign-off's bench
+do not reach: further bench runs, lane-reset pulses with wire delays, and the
+crossing of the AXI reset into core_clk logic. They run in ``make ci`` and are
+described in section 6.
 
 The scripts and their limits are listed in the following table.
 
-==========================  ==================================  ===========================================
-Script                      Item                                Limit
-==========================  ==================================  ===========================================
-``reset_xcheck.sh``         each control output                 never X or Z in 400 core cycles after reset
-``reset_xcheck.sh``         axi_clk and ``axi_phase``           6.25 ns high, stop and restart by cycle 4
-``gray_bus_report.tcl``     each pointer bus, three corners     datapath delay 8.0 ns, bit-to-bit skew 1.0 ns
-``clock_report.tcl``        core_clk, axi_clk, slow and fast    insertion delay 3.5 ns, skew 0.6 ns
-``clock_report.tcl``        rclk0 to rclk3, slow and fast       insertion delay 3.0 ns, skew 0.5 ns
-``utilization.py``          core                                44 to 48 % at the floorplan stage
-==========================  ==================================  ===========================================
+==============================  ==================================  =============================================
+Script                          Item                                Limit
+==============================  ==================================  =============================================
+``reset_xcheck.sh``             each control output                 never X or Z in 400 core cycles after reset
+``reset_xcheck.sh``             axi_clk and ``axi_phase``           6.25 ns high, stop and restart by cycle 4
+``gray_bus_report.tcl``         each pointer bus, three corners     datapath delay 8.0 ns, bit-to-bit skew 1.0 ns
+``clock_report.tcl``            core_clk, axi_clk, slow and fast    insertion delay 3.5 ns, skew 0.6 ns
+``clock_report.tcl``            rclk0 to rclk3, slow and fast       insertion delay 3.0 ns, skew 0.5 ns
+``utilization.py``              core                                44 to 48 % at the floorplan stage
+``bench_cases.sh``              15 bench runs of ``tests/cases/``   ``BENCH PASS`` in each, within 60 s
+``lane_reset_pulse_sim.sh``     one lane, 375 lane-reset pulses     no event, and no word lost from the third
+                                                                    rclk edge after a release on
+``config_crossing_check.py``    registers cleared by the AXI reset  core_clk logic reached only through their
+                                                                    own capture registers
+==============================  ==================================  =============================================
 
 2 Four-State Reset Simulation
 -----------------------------
@@ -181,3 +192,85 @@ A DEF is read over the kit's technology and cell LEFs and the SRAM LEFs. The
 window defaults to 44 to 48 %, around the specification's starting
 utilization of 46 %. The script does not check placement density in any
 region, keep-outs or the floorplan, which the floorplan check covers.
+
+6 RTL Checks in CI
+------------------
+
+The three scripts in the following table run in ``make ci``, each under a
+target of its own. Each is run from the repository root and ends with a line
+holding only ``PASS`` or ``FAIL``, and exits non-zero on ``FAIL``. A missing
+tool, file or model, a build error, a crash, a time-out or a missing verdict
+gives ``FAIL``.
+
+==========================  ====================================  ===============================================
+Target                      Script                                What it runs
+==========================  ====================================  ===============================================
+``test-cases``              ``scripts/bench_cases.sh``            The top-level bench, built once by Verilator
+                                                                  as GimbalRing-SSW Testbench, section 2, gives,
+                                                                  in 15 runs beyond the sign-off's twelve
+                                                                  (``+test=NAME`` at 12.5 ns), about 40 s
+``test-lane-reset-pulse``   ``scripts/lane_reset_pulse_sim.sh``   ``tb/lane_reset_pulse_tb.sv`` in Icarus, one
+                                                                  lane at 78 MHz with a word on every rclk edge
+                                                                  and 375 pulses on its lane reset, in two runs,
+                                                                  about 4 s
+``test-config-crossing``    ``scripts/config_crossing_check.py``  A structural trace of the RTL of
+                                                                  ``design.json`` in functional mode, elaborated
+                                                                  by yosys, about 5 s
+==========================  ====================================  ===============================================
+
+``bench_cases.sh`` prints one line per run with its verdict. A run fails on a
+``BENCH FAIL`` line, on no ``BENCH PASS`` line at its end, on a non-zero exit
+or after 60 s (``BENCH_CASES_SECONDS``). The runs and what each checks are
+given in GimbalRing-SSW Testbench, section 4. ``BENCH_CASES_RTL`` selects the RTL
+folder and ``BENCH_CASES_BUILD`` the build folder.
+
+``lane_reset_pulse_sim.sh`` pulses the lane reset 200 times for 2 ns, stepped
+across the core_clk period, and 25 times each for 1, 1.5, 3, 6, 10, 14 and
+20 ns, while the pulses also move across the rclk phase. The testbench replaces
+``cdc_sync`` and ``reset_sync`` by shells of the same name that put a transport
+delay on each crossing wire and on the reset tree, and the script renames the
+RTL's own two modules in a copy. One run puts 2.0 ns on the crossings and
+1.0 ns on the tree, the other 4.0 and 1.5 ns, inside the constraints' 8 ns.
+A run fails on an overflow or underflow event, an X on an event or on the
+valid, a word out of order or never presented, a lost word that was sampled
+on the third rclk edge after a release or later, or a last word that does not
+come out after the final drain. ``LANE_RESET_PULSE_RTL`` selects the RTL
+folder.
+
+``config_crossing_check.py`` traces the clock of every register, counting the
+phase gates on ``axi_phase`` as axi_clk. From every register whose
+asynchronous clear reaches ``rst_axi_n`` or the AXI reset synchronizer, it
+follows combinational logic to the D, enable and synchronous reset of every
+core_clk register, the enable of every core_clk clock gate and every input of
+a core_clk SRAM. Each such source must belong to a class that may cross (the
+AXI reset synchronizer, the AXI-side configuration copies, command flags and
+fields, held write data and the held read address) and reach only that class's
+capture registers in ``u_regs``. An unclassified source, any other sink or a
+clock that cannot be traced fails. A ROOT argument checks another checkout.
+The script does not check ``rst_rclkN_n``, the core reset or the SRAM read
+data.
+
+Each script was seen to fail on the RTL of release 1.3 (commit ``aac7f22``)
+and to pass on the present RTL, as given in the following table.
+
+============================  =======================================================  =========================
+Script                        Release 1.3 RTL                                          Present RTL
+============================  =======================================================  =========================
+``bench_cases.sh``            ``FAIL``, 15 of 15 runs. The gate runs see a 3-cycle     ``PASS``, 15 of 15 runs
+                              ``wr_gate`` pulse before a wedge whose schedule word
+                              asks for none. The disable runs get a packet with
+                              index 0 and half 0 for a slot that the clear abandons.
+                              The lane-reset runs see te -32768 with ``te_valid`` 1
+                              on the wedge after the reset, or a wedge missed that
+                              had left the demodulator. ``core_reset_edge`` sees the
+                              ready outputs fall between axi_clk edges and reads
+                              with no response in 500 axi_clk cycles.
+``lane_reset_pulse_sim.sh``   ``FAIL``. 10 of 375 pulses at 2.0 and 1.0 ns, and 62     ``PASS``, no event and no
+                              of 375 at 4.0 and 1.5 ns, raise ``EB_OVERFLOW`` and      lost word in either run
+                              lose the word of the third rclk edge after the release.
+``config_crossing_check.py``  ``FAIL``, 24 of 36 sources. Every configuration field    ``PASS``, 31 sources, all
+                              reaches the lanes, detectors, error calculators,         classified
+                              sequencers or filters directly, as do the coefficient
+                              command registers, ``tick_seen`` and the coefficient
+                              banks.
+============================  =======================================================  =========================

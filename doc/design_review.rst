@@ -128,12 +128,26 @@ name.
    * - R13
      - A lane reset restarts that lane's sample count, so a timing-error
        reference taken before it gives a meaningless timing error on the next
-       wedge, which then enters the filter history.
+       wedge, which then enters the filter history. In release 1.3's RTL a
+       measurement made before a reset and accepted after it became the
+       reference, so the next wedge had ``te_valid`` 1 and te -32768, and a
+       wedge whose results had left the demodulator was missed while
+       ``lane_rst_n`` was low.
      - Serious
-     - The error calculator drops its reference while either lane of its pair
-       is in reset. The next measurement has ``te_valid`` = 0 and becomes the
-       new reference.
-     - ``lane_reset``
+     - Results carry whether their samples came before a lane reset of the
+       pair. The reset marks the reference invalid when it reaches the core
+       side. A wedge whose results had left the lane's demodulator by then
+       is measured and accepted. A measurement from before the reset that
+       the sequencer accepts after that has te = 0 and ``te_valid`` = 0 and
+       does not become the reference. The first measurement made from
+       samples after the reset also has ``te_valid`` = 0, and its acceptance
+       makes the reference valid again.
+     - ``lane_reset``, ``lane_reset_accept1`` and ``lane_reset_accept2``
+       (reset while a measurement waits for acceptance),
+       ``lane_reset_burst1`` and ``lane_reset_burst2`` (reset before the
+       burst-A result reaches the error calculator), ``lane_reset_result1``
+       to ``lane_reset_result3`` (reset after both results left the
+       demodulators)
    * - R14
      - The CORDIC ran two iterations a cycle, each a variable shift and a 24-bit
        addition, so two dependent adders and two shifters fell in one cycle.
@@ -148,10 +162,20 @@ name.
    * - R15
      - A lane reset pulse shorter than a core_clk period could fall between two
        core_clk edges, so the rclk side was reset and the core side was not.
+       Released two rclkN edges after a short pulse, the rclk side's
+       read-pointer synchronizer could also sample the read pointer before
+       the core-side reset cleared it. With 4 ns on every crossing, 44 of
+       200 pulses of 2 ns read the old pointer as a full buffer, raised
+       ``EB_OVERFLOW`` and dropped a word.
      - Serious
      - The core-side lane reset samples the rclk side's own synchronized
-       reset, which stays low for at least one rclk period.
-     - ``lane_reset``
+       reset, which stays low for at least one rclk period. The Gray read
+       pointer is cleared by the rclk-side reset itself, so the rclk side
+       cannot sample the old pointer after a pulse shorter than the
+       core-side synchronizer's delay.
+     - ``lane_reset`` for function, and the lane reset pulse simulation
+       (``scripts/lane_reset_pulse_sim.sh``), 375 pulses of 1 to 20 ns with
+       2 and 4 ns on every crossing
 
 2 Floorplan Round
 =================
@@ -665,3 +689,82 @@ Runs r25 and r26 and the trials on run r24's databases before them
      - Run r26 (sign-off parasitics, slack, electrical, antenna and
        routing checks, all passed); run r27 (the whole sign-off from an
        empty build folder, ``SIGNOFF PASS``, on the same layout)
+
+12 Cases Found in Release 1.3's RTL
+===================================
+
+The cases in the following table were found in release 1.3's RTL (commit
+``aac7f22``), together with the new failing cases of R13 and R15. Each is
+fixed in the RTL and covered by a test that fails on release 1.3's RTL and
+passes on the fixed RTL. The fixed RTL has not yet been laid out or signed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R48
+     - With even wedges writing after a gate delay of 600 and odd wedges not
+       writing, at 200 cycles per wedge, the armed gate of wedge 2k was
+       compared with wedge 2k+1's start once that wedge was decided, so
+       ``wr_gate`` rose for 3 cycles before every odd wedge's ``wr_phase``
+       change. A due gate of a writing wedge opened 3 cycles before its
+       resolution.
+     - Serious
+     - An armed gate keeps its own start. A gate whose delay has not ended
+       when the next wedge is resolved does not open, and a due gate opens
+       as its wedge is resolved (specification, section 4.7).
+     - ``gate_pending`` (no gate may open), ``gate_due`` (due gates open
+       with their ``wr_phase`` change), ``gate_spacing`` (gates due on either
+       side of the next resolution, and gates cut by it)
+   * - R49
+     - A CTRL write that cleared ``ACT_ENABLE[K]`` and reached the sequencer
+       between a slot's decision and its resolution cleared the index, half
+       and state on the edge that loaded ``wr_phase``, so a packet with
+       index 0 and half 0 was sent. With ``res_ready`` low it could leave
+       after the enable rose again and pass for wedge 0 of the new run.
+     - Serious
+     - Every use of the enable on one edge is keyed on the enable itself.
+       A slot not resolved when the enable falls is abandoned, with no
+       packet and ``wr_phase`` holding, and no wedge is decided while the
+       enable is low (specification, section 4.7).
+     - ``disable_accept`` and ``disable_miss`` (clears swept across the
+       decision and resolution of a measured and of a missed slot),
+       ``disable_accept_stalled`` and ``disable_miss_stalled`` (the same with
+       ``res_ready`` low across each clear)
+   * - R50
+     - A core reset cleared the port enable asynchronously, so the AXI ready
+       outputs fell between axi_clk edges. A master whose input path took
+       part of the 11 ns budget saw ARREADY high on the edge while the slave
+       did not, counted the read as accepted and never got a response. Only
+       ``rst_axi_n`` freed the port.
+     - Serious
+     - The port enable is an axi_clk register of a core_clk sample of
+       ``rst_core_n``, so the ready outputs change only after axi_clk edges.
+       A handshake on the last axi_clk edge before axi_clk stops is held and
+       completes after the reset (interface specification, section 3.1).
+     - ``core_reset_edge`` (48 core resets 0.5 to 6.0 ns before the
+       axi_clk edge of a presented transfer, every AXI output sampled
+       between core_clk edges)
+   * - R51
+     - ``rst_axi_n`` cleared the lane and actuator enables and every other
+       configuration field asynchronously, straight into core_clk logic.
+       Asserted near a core_clk edge on which a lane's binary read pointer
+       carries, it could leave the pointer's bits split between the old and
+       the new value, so the lane re-read words or raised a false
+       ``EB_UNDERFLOW`` when enabled again. The coefficient banks took the
+       same reset.
+     - Serious
+     - Every configuration field is taken again by a core_clk register
+       without reset, so an AXI reset reaches every core unit on one
+       core_clk edge (interface specification, section 7.1). The
+       coefficient banks are cleared through a two-flop core_clk
+       synchronizer of the AXI reset.
+     - Configuration crossing check
+       (``scripts/config_crossing_check.py``), every register cleared by
+       the AXI reset traced to core_clk logic

@@ -26,6 +26,13 @@ with an empty build folder, in one invocation. Figures of release 1.2 (run
 r24) are given beside them. The sign-off ends ``SIGNOFF PASS``; the own
 check of the unit places fails (section 11).
 
+The RTL has changed since release 1.3 in the write sequencers, the error
+calculators and pair combiners, the register port and the lanes
+(GimbalRing-SSW Design Review, R13, R15 and R48 to R51). The changed RTL has
+not been laid out, so the figures of these notes are those of release 1.3's
+layout, while section 5 and the interface specification describe the changed
+RTL.
+
 Against release 1.2 the block's ports, pin positions, budgets, interface
 and RTL are unchanged. What changed is the ECO stage, which routes only the
 nets that its repair changed, with the clock trunk's nets, instead of the
@@ -229,6 +236,21 @@ Port              Domain      Resets
 ``rst_rclkN_n``   rclkN       lane N, its elastic buffer on both sides, deskew line,
                               detector and demodulator
 ================  ==========  =======================================================
+
+A pulse of any width on ``rst_rclkN_n`` resets both sides of lane N, and its
+buffer returns to empty without an overflow or underflow event, so no minimum
+width is needed beyond the library's minimum pulse width at the reset pins of
+the lane's rclk reset synchronizer.
+
+At a core reset the AXI ready outputs change only after axi_clk edges, and a
+handshake on the last axi_clk edge before axi_clk stops is held and completes
+after the reset. ``rst_axi_n`` stops the lanes and actuators and returns
+every other configuration field to its reset value on one core_clk edge, the
+first after it falls, and clears the filter coefficient banks on the second or
+third. A configuration
+write reaches the core domain one core_clk cycle after the axi_clk edge on
+which BVALID rises, one core_clk cycle later than in release 1.3. These rules
+are given in the interface specification, sections 3.1, 6 and 7.1.
 
 The release of each reset needs its clock running. axi_clk runs only while
 ``rst_core_n`` is high, so the release of ``rst_axi_n`` takes effect once
@@ -519,6 +541,7 @@ Capture with ``test_mode`` high          not constrained, only shift and functio
 Scan chain order                         not a hand-off view (section 6)                       none
 Sign-off configuration                   names ``build/flow/final.odb`` itself, apart from     none
                                          ``SIGNOFF_DB``
+RTL changed after release 1.3            not laid out or signed off (section 1)                none
 =======================================  ====================================================  =========  =========================
 
 Every setup and hold path of run r27 passes, the worst at +0.219 ns of setup

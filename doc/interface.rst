@@ -66,11 +66,12 @@ in bits 5:0 and sample 3 in bits 23:18. A word is taken on an rclkN rising edge
 with ``laneN_valid`` high. The wedge format is given in the GimbalRing-SSW
 specification, section 3.
 
-``wr_phaseK`` is the 10-bit write-clock phase code of actuator K. It changes
-once per wedge slot, in the cycle the wedge is resolved, and holds. ``wr_gateK``
-is high for 8 x gate_length core cycles per wedge whose schedule word enables a
-write. Both are 0 after a core reset. While the actuator is disabled
-``wr_gateK`` is low and ``wr_phaseK`` holds.
+``wr_phaseK`` is the 10-bit write-clock phase code of actuator K. It takes a
+new code once per resolved wedge slot and holds it. ``wr_gateK`` is high for at
+most 8 x gate_length core cycles per wedge whose schedule word enables a write.
+The cycles of both are given in the GimbalRing-SSW specification, section 4.7.
+Both are 0 after a core reset. While the actuator is disabled ``wr_gateK`` is
+low and ``wr_phaseK`` holds.
 
 3 Registers
 ===========
@@ -85,7 +86,10 @@ whole word and ignore ``WSTRB``, and SRAM-window writes honour it. A read of an
 unmapped address returns SLVERR (10) and data 0, and a write to one returns
 SLVERR and has no effect. A write to a read-only register returns OKAY (00) and
 has no effect. Bits outside the listed fields read 0. The port accepts no
-transfer while ``rst_axi_n`` or the core reset is active.
+transfer while ``rst_axi_n`` is active. At a core reset the ready outputs
+change only after axi_clk rising edges, and a handshake on the last axi_clk
+edge before axi_clk stops, or on an earlier one, is held and completes after
+the reset (section 7.2).
 
 3.2 Register Map
 ----------------
@@ -145,22 +149,26 @@ SYNC_THRESHOLD      1 to 31 (sample magnitude)
 SYNC_MIN_MATCH      1 to 16
 BURST_*_OFFSET      ``BURST_A_OFFSET >= 16``, ``BURST_B_OFFSET >= BURST_A_OFFSET + 64``
 WEDGES_PER_TRACK    1 to 256
-TIMEOUT             above the mark-to-measurement delay, below WEDGE_CYCLES - WINDOW
+TIMEOUT             above ``WINDOW`` + (``BURST_B_OFFSET`` + 48) x ``WEDGE_CYCLES`` /
+                    ``WEDGE_SAMPLES`` + 31, below ``WEDGE_CYCLES`` - ``WINDOW``
+                    (GimbalRing-SSW specification, section 4.7)
 DESKEW lane field   0 to ``DESKEW_DEPTH`` (a larger value selects ``DESKEW_DEPTH``)
 ==================  ======================================================================
 
 A rising edge of ``ACT_ENABLE[K]`` restarts actuator K at wedge 0 of a first
 track. Clearing ``LANE_ENABLE[N]`` stops lane N reading its buffer, which then
 fills and counts overflows. ``TIMEBASE`` returns the register port's copy of
-the timebase, sampled when the read is accepted.
-``ACTn_STATUS`` gives the index and half of the next wedge slot.
+the timebase in the core cycle that ends one core_clk edge before the axi_clk
+edge on which RVALID rises. ``ACTn_STATUS`` gives the index and half of the
+next wedge slot.
 
 3.3 SRAM Windows
 ----------------
 
 Word i of a window is at window base + 4i. A history word at index {half,
-wedge[7:0]} holds the 16-bit error sign-extended to 32 bits. The schedule word
-of wedge k is laid out as given in the following table.
+wedge[7:0]} holds the 16-bit error sign-extended to 32 bits. The filter uses
+bits 15:0 of a history word. The schedule word of wedge k is laid out as given
+in the following table.
 
 =======  ============  ===========================================================
 Bits     Field         Meaning
@@ -207,10 +215,11 @@ MISS_COUNT    missed wedges, per actuator
 5 Result Packet
 ===============
 
-Each actuator sends one four-word packet per wedge slot, accepted or missed, on
-``res_data``. A word moves when ``res_valid`` and ``res_ready`` are both high,
-and ``res_last`` is high with word 3. Packets are not interleaved. The words
-are given in the following table.
+Each actuator sends one four-word packet on ``res_data`` per wedge slot,
+accepted or missed, except a slot abandoned by a disable (GimbalRing-SSW
+specification, section 4.7). A word moves when ``res_valid`` and ``res_ready``
+are both high, and ``res_last`` is high with word 3. Packets are not
+interleaved. The words are given in the following table.
 
 ====  =======  ==============  ==============================================================
 Word  Bits     Field           Value
@@ -258,14 +267,16 @@ Both actuators at the result link         Actuator 0 is taken first. Actuator 1 
 Result FIFO full                          The packet is dropped whole, ``DROP_COUNT`` counts
                                           it and ``PACKET_DROP`` is set.
 AXI write to a counter or RO register     No effect, OKAY.
-Two lanes of a pair, one result missing   The other result is dropped at
-                                          ``DESKEW_DEPTH`` + 2 cycles and ``PAIR_LONE`` is set.
+Two lanes of a pair, one result missing   The other result is dropped when no partner has
+                                          come within ``DESKEW_DEPTH`` + 2 cycles, and
+                                          ``PAIR_LONE`` is set.
 ========================================  =====================================================
 
 The configuration registers are written only by AXI, so no hardware update can
-meet a write there. A configuration write takes effect in the core domain within
-one axi_clk cycle and is not synchronized to wedges, so configuration other than
-``CTRL`` should be written while the actuators are disabled.
+meet a write there. A configuration write takes effect in the core domain one
+core_clk cycle after the axi_clk edge on which BVALID rises. It is not
+synchronized to wedges, so configuration other than ``CTRL`` should be written
+while the actuators are disabled.
 
 7 Resets
 ========
@@ -274,24 +285,35 @@ one axi_clk cycle and is not synchronized to wedges, so configuration other than
 ------------------------------
 
 What a reset of each domain alone does at the ports is given in the following
-table.
+table. ``rst_core_n`` is held low for at least four core_clk cycles.
 
 ===============  ===========================================================================
 Reset            Outcome at the ports
 ===============  ===========================================================================
 rst_rclkN_n      Lane N is idle. Its buffer returns to empty on both sides without an
-                 overflow or underflow event. Its pair misses or coasts the wedges that the
-                 lane loses, and the first measurement after the reset has ``te_valid`` = 0.
-                 The other lanes, the AXI port and the other actuator are not disturbed.
+                 overflow or underflow event, for a pulse of any width. The reset reaches
+                 the lane's core side two or three core cycles after ``rst_rclkN_n``
+                 falls. The pair misses or coasts the wedges that then still have a burst
+                 result inside the lane, and measures and accepts the others. Every
+                 measurement accepted from then on has ``te_valid`` = 0 up to and
+                 including the first one made from samples after the reset, and only
+                 that one becomes the reference (GimbalRing-SSW specification, section
+                 4.6). The other lanes, the AXI port and the other actuator are not
+                 disturbed.
 rst_core_n       axi_clk and ``axi_phase`` stay low, ``wr_phase``, ``wr_gate`` and
                  ``res_valid`` go to 0, and the result FIFO is emptied. ``STICKY``, the
-                 counters, ``TIMEBASE`` and the status registers return to 0. Configuration,
-                 filter coefficients and SRAM contents are kept. An enabled actuator
-                 restarts unlocked at wedge 0 of a first track when the reset ends.
+                 counters and ``TIMEBASE`` return to 0, and ``ACTn_STATUS`` to its reset
+                 value. Configuration, filter coefficients and SRAM contents are kept. An
+                 enabled actuator restarts unlocked at wedge 0 of a first track when the
+                 reset ends.
 rst_axi_n        The AXI outputs return to idle (all valid and ready low). Configuration
-                 and filter coefficients return to reset values, so lanes and actuators
-                 are disabled. Sticky bits, counters and SRAM contents are kept. A lane
-                 that keeps receiving words while disabled counts overflows.
+                 and filter coefficients return to reset values. Lanes and actuators stop,
+                 and every other configuration field takes its reset value in the core
+                 domain, together on the first core_clk edge after ``rst_axi_n`` falls.
+                 The filter coefficients are cleared on the second or third core_clk edge
+                 after it falls and are released before a write can reach them. Sticky
+                 bits, counters and SRAM contents are kept. A lane that keeps receiving
+                 words while disabled counts overflows.
 ===============  ===========================================================================
 
 7.2 Transfers That Meet a Reset
@@ -308,9 +330,13 @@ yet complete                          After the clock restarts the transfer comp
                                       of a core-domain register (STICKY, counters, TIMEBASE,
                                       status, coefficients) may take effect on either side
                                       of the reset.
-Core reset, SRAM-window transfer      Completes with SLVERR and read data 0 after the clock
-pending                               restarts. A pending write may or may not have reached
-                                      the SRAM.
+Core reset, SRAM-window transfer      One already passed to the core domain completes with
+pending                               SLVERR and read data 0 after the clock restarts if its
+                                      SRAM access was not yet made. One whose access was made
+                                      completes normally, except in the two core cycles after
+                                      the access, where either outcome can occur. One not yet
+                                      passed to the core domain is passed after the reset and
+                                      completes normally.
 AXI reset, any transfer in flight     Abandoned with no response. An SRAM write already
                                       passed to the core domain may or may not be performed.
 ====================================  ========================================================
@@ -319,10 +345,16 @@ AXI reset, any transfer in flight     Abandoned with no response. An SRAM write 
 ------------------------------
 
 After ``rst_core_n`` is released, axi_clk restarts within four core cycles, and
-``axi_phase`` marks its first rising edge. An access presented on that edge is
-accepted and completes normally. After ``rst_axi_n`` is released the port stays
-in reset for two more axi_clk edges, and an access presented in the first cycle
-is held by its valid and accepted when the ready rises. A lane word presented in
-the first rclkN cycle after ``rst_rclkN_n`` is released may be dropped while the
-lane's release synchronizers finish, and words after them are taken normally.
-No overflow or underflow event is raised in either case.
+``axi_phase`` marks its first rising edge. The ready outputs rise after that
+edge, so an access presented from the release on is accepted on the second
+axi_clk rising edge after the release and completes normally. It can be
+accepted on the first where the port and the divider sampled the fall of
+``rst_core_n`` on different core_clk edges, because the ready outputs can then
+stay high through the reset. After ``rst_axi_n`` is released the port stays in
+reset for two more axi_clk edges, and an access presented in the first cycle is
+held by its valid and accepted when the ready rises.
+
+The lane words sampled on the first two rclkN rising edges after the release of
+``rst_rclkN_n`` reaches the lane's reset synchronizer are dropped, and words
+from the third edge on are taken normally. No overflow or underflow event is
+raised, whatever the width of the pulse.

@@ -106,29 +106,35 @@ after synthesis. Each chain ends on a register with an asynchronous reset,
 so that ``scan_out`` is known from reset on in functional mode like every
 other control output.
 
-Scan capture has ``test_mode`` 1 and ``scan_en`` 0. The clocks and resets are
-those of shift mode, so every lane and axi_clk run on core_clk itself, and
-every register takes its functional input. The block then works as in
-functional mode with one clock. ``axi_phase`` still toggles but no longer marks
-axi_clk edges, so an AXI master uses every core_clk cycle, and the AXI outputs
-change only after core_clk rising edges. Lanes that receive the same words on
-the same core_clk edges find their marks in the same cycle, so two pairs given
-the same streams give the same stamps. Neither mode's constraints time
-capture. The ``capture`` testbench run uses it to show that every clock mux
-passes the test clock.
+Scan capture has ``test_mode`` 1 and ``scan_en`` 0. The clock muxes and the
+reset bypass are those of shift mode, and every register takes its functional
+input. Every lane runs on core_clk, while the clock gates work as in functional
+mode, so axi_clk is core_clk divided by two, ``axi_phase`` marks its edges, and
+an AXI master uses ``axi_phase`` as its enable as in functional mode. The block
+then works as in functional mode with one clock source. Lanes that receive the
+same words on the same core_clk edges find their marks in the same cycle, so
+two pairs given the same streams give the same stamps. Neither mode's
+constraints time capture. The ``capture`` testbench run uses it to show that
+every clock mux passes the test clock.
 
 2.3 Resets
 ----------
 
 Each domain has an active-low reset port, asserted asynchronously and released
 through a ``reset_sync`` in its own clock (``u_core_rst_sync``,
-``u_axi_rst_sync``). Each lane derives two resets:
+``u_axi_rst_sync``). Each lane derives three resets:
 
 - The rclk-side reset is a ``reset_sync`` in rclkN of ``rst_rclkN_n`` AND
-  ``rst_core_n``. It is asserted asynchronously by either port.
+  ``rst_core_n``. It is asserted asynchronously by either port and stays low
+  until the second rclkN edge after both are high, so it lasts longer than a
+  core_clk period however short the pulse.
 - The core-side reset (``lane_rst_n``) is a two-flop synchronizer in core_clk of
-  ``rst_rclkN_n``, cleared asynchronously by the core reset. It also resets the
-  lane's sync-mark detector and demodulator.
+  the rclk-side reset, cleared asynchronously by the core reset. It also resets
+  the lane's sync-mark detector and demodulator.
+- The read-pointer reset is a ``reset_sync`` in core_clk of the rclk-side
+  reset. It clears the Gray read pointer, which only the rclk side reads, as
+  soon as the rclk-side reset asserts, so the rclk side never samples a pointer
+  from before the reset, whatever the width of the pulse on ``rst_rclkN_n``.
 
 A lane reset alone therefore reaches the core side two or three core cycles
 after its assertion, while a core reset clears both sides at once. The lane's
@@ -212,7 +218,8 @@ are searched, including marks that span words.
 
 On a mark the detector holds ``mark_pos`` = p and ``stamp`` = the timebase copy
 in the detection cycle for the rest of the wedge. The search then stops and
-re-arms after the last sample of burst B. For each word it passes to the
+re-arms after the last sample of burst B, so the next mark starts at the
+following sample or later. For each word it passes to the
 demodulator the word, a 4-bit mask per burst (sample k of the word lies in the
 burst), a 3-bit twiddle index per burst ((count of sample 0 of the word - burst
 start) mod 8), a flag per burst for the word that holds its last sample, and the
@@ -237,13 +244,14 @@ kind (0 = A, 1 = B), I, Q, the wedge's stamp and its mark position.
 -----------------
 
 Pair K combines lanes 2K and 2K+1. For each burst kind the first result waits
-up to ``DESKEW_DEPTH`` + 2 core cycles for the other lane's result of the same
-kind. When both are present the combiner sends I = I0 + I1 and Q = Q0 + Q1
-(signed 21-bit), the stamp of the earlier arrival, ``mark_pos0`` of lane 2K and
-``mark_pos1`` of lane 2K+1. A result still alone at the timeout is dropped and
-raises ``PAIR_LONE``. A result that arrives while one of the same kind from the
-same lane is waiting replaces it, and the replaced one counts as lone. I, Q and
-the burst kind go to the CORDIC, and all fields go to the error calculator.
+up to and including ``DESKEW_DEPTH`` + 2 core cycles for the other lane's result
+of the same kind. When both are present the combiner sends I = I0 + I1 and
+Q = Q0 + Q1 (signed 21-bit), the stamp of the earlier arrival, or of lane 2K
+when both arrive in the same cycle, ``mark_pos0`` of lane 2K and ``mark_pos1``
+of lane 2K+1. A result still alone at the timeout is dropped and raises
+``PAIR_LONE``. A result that arrives while one of the same kind from the same
+lane is waiting replaces it, and the replaced one counts as lone. I, Q and the
+burst kind go to the CORDIC, and all fields go to the error calculator.
 
 4.5 CORDIC
 ----------
@@ -297,8 +305,10 @@ sample::
     T = (128 * (mark_pos0 + mark_pos1) - (phase_a >>> 5)) mod 2^32
 
 A burst B result (``phase_b``, ``mag_b``) then completes one measurement, and
-the held A result is consumed. A B result with no A result held is dropped, and
-a second A result replaces the first. The measurement holds::
+the held A result is consumed. A B result with no A result held is dropped. A
+B result whose held A result has its samples on the other side of a lane reset
+is dropped with it. A second A result replaces the first. The measurement
+holds::
 
     re        = (phase_b - phase_a) mod 2^16, signed
     qualified = (mag_a[23:8] >= AMP_MIN) and (mag_b[23:8] >= AMP_MIN)
@@ -312,10 +322,15 @@ since it. The timing error is valid only for slots of 1 to 3. With slots = 0,
 te is 0 and ``te_valid`` is 0.
 
 A lane reset restarts that lane's sample count, so a reference taken before it
-is meaningless. While ``lane_rst_n`` of either lane of the pair is low the
-reference is marked invalid. The next measurement then has te = 0 and
-``te_valid`` = 0 whatever the slot count, and its acceptance makes the
-reference valid again.
+is meaningless. A lane reset of either lane of the pair marks the reference
+invalid when it reaches the core side, two or three core cycles after
+``rst_rclkN_n`` falls (section 2.3). A wedge whose burst results have left
+the lane's demodulator by then is still measured and accepted, and only results
+still inside the lane are lost. A measurement from samples before the
+reset that the sequencer accepts after the reset has reached the core side has
+te = 0 and ``te_valid`` = 0 and does not become the reference. The first
+measurement made from samples after the reset also has te = 0 and
+``te_valid`` = 0, and its acceptance makes the reference valid again.
 
 4.7 Write Sequencer
 -------------------
@@ -325,7 +340,11 @@ h, a first-track flag, a lock flag, the expected stamp E, the slot count and the
 last correction. When ``CTRL.ACT_ENABLE[K]`` rises it sets k = 0, h = 0, the
 first-track flag, unlocked, slots = 0 and a correction of 0, reads ``sched[0]``
 and asks the filter for the previous-track sums of wedge 0. While disabled it
-sends no packets, keeps ``wr_gate`` low and holds ``wr_phase``.
+sends no packets, keeps ``wr_gate`` low and holds ``wr_phase``. A measurement
+that arrives while the actuator is disabled is dropped. A wedge slot not yet
+resolved when ``ACT_ENABLE[K]`` falls is abandoned. Its packet is not sent and
+``wr_phase`` holds. A miss already raised for it stays counted, and a slot
+already decided still writes its current-track history entries.
 
 A measurement is handled as follows:
 
@@ -338,17 +357,26 @@ A measurement is handled as follows:
   is raised per wedge slot.
 
 After an accepted measurement E becomes stamp + ``WEDGE_CYCLES``, the error
-calculator takes it as its reference, and slots becomes 1. After a miss E
+calculator takes it as its reference (except as section 4.6 gives after a lane
+reset), and slots becomes 1. After a miss E
 becomes E + ``WEDGE_CYCLES``, and slots goes from 1 to 2 and from 2 to 3. A miss
 at slots 3 sets slots to 0 (reference too old), and a miss at slots 0 leaves
 it at 0. The expected-wedge window is what detects a wedge lost by both readers
 of a pair, because such a wedge produces no pair result and no lone event.
-``TIMEOUT`` must therefore exceed the delay from the mark to the measurement and
-stay below ``WEDGE_CYCLES`` - ``WINDOW``.
 
-The wedge is then resolved as given in the following table. ``base`` is
-``sched[k][9:0]`` and the correction is ``corr = (te_shaped * PHASE_GAIN) >>> 8``
-with ``PHASE_GAIN`` unsigned. The phase sum is taken modulo 1024.
+A wedge late by up to ``WINDOW`` must reach the sequencer before the timeout.
+``TIMEOUT`` must therefore exceed ``WINDOW`` plus the delay from the mark to the
+measurement, (``BURST_B_OFFSET`` + 48) x ``WEDGE_CYCLES`` / ``WEDGE_SAMPLES`` +
+N core cycles, and stay below ``WEDGE_CYCLES`` - ``WINDOW``. N is 31 core
+cycles. It is made of 28 register stages from the detector to the sequencer's
+input, 1 cycle behind the other actuator at the CORDIC and 2 cycles of wait for
+the later lane of the pair (section 7.4). Readers further apart after the
+deskew add their distance to N.
+
+An accepted or missed wedge is resolved as given in the following table.
+``base`` is ``sched[k][9:0]`` and the correction is
+``corr = (te_shaped * PHASE_GAIN) >>> 8`` with ``PHASE_GAIN`` unsigned. The
+phase sum is taken modulo 1024.
 
 =====================  ===================  ========================  ==============
 Case                   Filter input         ``wr_phase``              Correction
@@ -360,10 +388,15 @@ Missed                 coast                base + last correction    unchanged
 
 A coasting wedge writes 0 to both current-track history entries and has shaped
 errors of 0. An unqualified accepted wedge still becomes the timing reference.
-``wr_phase`` changes in the cycle the wedge is resolved and holds until the
-next. After each wedge slot k advances by one. When k + 1 equals
-``WEDGES_PER_TRACK``, k returns to 0, h is inverted and the first-track flag is
-cleared.
+``wr_phase`` takes the wedge's code on the core_clk edge that ends the cycle in
+which the wedge is resolved, and holds until the next. After each wedge slot k
+advances by one. When k + 1 equals ``WEDGES_PER_TRACK``, k returns to 0, h is
+inverted and the first-track flag is cleared.
+
+A missed wedge is resolved 7 core cycles after the first cycle in which
+timebase - E > ``TIMEOUT``. A measurement that reaches the sequencer by the
+second cycle after that one is judged first, and if it is discarded the missed
+wedge is resolved up to 3 cycles later.
 
 The schedule word ``sched[k]`` holds the base phase code in bits 9:0, the write
 enable in bit 15, the gate delay in bits 25:16 and the gate length in bits 31:26.
@@ -374,12 +407,13 @@ gate length is in units of 8 core cycles.
 The gate opens in the first cycle in which timebase - (stamp + gate_delay) >= 0
 (signed 32-bit) and stays high for 8 x gate_length cycles, only when
 write_enable is 1 and the actuator is enabled. A gate delay shorter than the
-turnaround opens the gate in the cycle the wedge is resolved. A wedge resolved
-while the previous gate is still high restarts the gate timing for the new
-wedge.
+turnaround opens the gate on the edge on which ``wr_phase`` takes the wedge's
+code. A wedge resolved while the previous gate is still high restarts the
+gate timing for the new wedge. A gate whose delay has not ended when the next
+wedge is resolved does not open.
 
-Each wedge slot gives one four-word packet to the result link. Its format is
-given in the interface specification, section 5.
+Each resolved wedge slot gives one four-word packet to the result link. Its
+format is given in the interface specification, section 5.
 
 4.8 Error-Shaping Filter
 ------------------------
@@ -395,12 +429,14 @@ and likewise for re with ``HR``, ``GR`` and the RE history. The sums are exact
 (at least 37 bits), and ``prev_te_sum`` is 0 on the first track. ``TEprev[m]``
 is the previous track's entry of wedge m. A history word is the 16-bit error
 sign-extended to 32 bits, at address {half, index[7:0]} in ``u_terrK`` or
-``u_rerrK``. Wedge k of the current track is written at {h, k}, with te and re
-as measured, or 0 and 0 for a coasting wedge. The previous track is the half ~h.
-The previous-track sums of wedge k+1 are computed (16 reads from each SRAM)
-right after wedge k resolves, so only the final term remains when the
-measurement arrives. The coefficients are configuration. They are reset by
-``rst_axi_n`` only and are written and read through the register port.
+``u_rerrK``. The filter uses bits 15:0 of a history word. Wedge k of the
+current track is written at {h, k}, with te and re as measured, or 0 and 0 for
+a coasting wedge. The previous track is the half ~h. The previous-track sums of
+wedge k+1 are computed (16 reads from each SRAM) right after wedge k resolves,
+so only the final term remains when the measurement arrives. The coefficients
+are configuration. They are reset by ``rst_axi_n`` only, through a two-flop
+core_clk synchronizer of the AXI reset, and are written and read through the
+register port.
 
 4.9 Result Link
 ---------------
@@ -424,9 +460,11 @@ and the register port. All copies are equal, one cycle behind the counter.
 ----------------------------------
 
 ``u_regs`` is an AXI4-Lite slave on axi_clk with the configuration registers in
-that domain. Sticky bits, counters and the coefficient strobes are in the core
-domain. An AXI access to an SRAM window becomes one core-domain request to the
-owner of that SRAM (the filter for the history memories, the sequencer for the
+that domain. The core-domain units use a core_clk copy of each configuration
+field, which takes a write or an AXI reset on the first core_clk edge after it.
+Sticky bits, counters and the coefficient strobes are in the core domain. An
+AXI access to an SRAM window becomes one core-domain request to the owner of
+that SRAM (the filter for the history memories, the sequencer for the
 schedule). The request is held until the owner grants it in a cycle in which it
 does not use the port itself, so the owner is not delayed. The owner performs the
 access in the grant cycle and, for a read, returns the data two cycles later.

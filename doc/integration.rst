@@ -20,30 +20,30 @@ an AXI4-Lite port holds the configuration. The function, the ports and the
 registers are given in the GimbalRing-SSW specification and the GimbalRing-SSW
 interface specification.
 
-These notes describe release 1.3. Its figures come from run r27, ``make
-signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit ``aac7f22``
-with an empty build folder, in one invocation. Figures of release 1.2 (run
-r24) are given beside them. The sign-off ends ``SIGNOFF PASS``; the own
-check of the unit places fails (section 11).
+These notes describe release 1.4, built from commit ``1895103``. Its
+figures come from run r28, ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of that commit with an empty build folder, in one invocation.
+Figures of release 1.3 (run r27, commit ``aac7f22``) are given beside them.
+The sign-off ends ``SIGNOFF PASS``. Two of the own checks fail, those of the
+unit places and of the clock trees (section 11).
 
-The RTL has changed since release 1.3 in the write sequencers, the error
+Against release 1.3 the block's ports, pin positions, budgets, constraints
+and flow are unchanged. The RTL is mended in the write sequencers, the error
 calculators and pair combiners, the register port and the lanes
-(GimbalRing-SSW Design Review, R13, R15 and R48 to R51). The changed RTL has
-not been laid out, so the figures of these notes are those of release 1.3's
-layout, while section 5 and the interface specification describe the changed
-RTL.
+(GimbalRing-SSW Design Review, R13, R15 and R48 to R51), and run r28 lays it
+out anew from synthesis. Two of the mends are seen at the ports, at a core
+reset and in the latency of a configuration write, and section 5 gives both.
 
-Against release 1.2 the block's ports, pin positions, budgets, interface
-and RTL are unchanged. What changed is the ECO stage, which routes only the
-nets that its repair changed, with the clock trunk's nets, instead of the
-whole block; the layout differs from release 1.2's in those nets' wires.
+Release 1.3 kept the ports, pin positions, budgets, interface and RTL of
+release 1.2. What changed was the ECO stage, which routes only the nets that
+its repair changed, with the clock trunk's nets, instead of the whole block.
 
-Against release 1.1 the block's ports, pin positions and budgets are
-unchanged, and so is the interface. What changed inside is the balance of
-the core_clk leaves, a scan-enable buffer tree under the copied clock gates,
-scan chains that end on a register with reset, axi_clk bounded to each rclk
-in the constraints, and the ECO stage, which now estimates the nets that its
-repair changes and repairs antennas until none is left.
+Release 1.2 kept the ports, pin positions, budgets and interface of release
+1.1. What changed inside was the balance of the core_clk leaves, a
+scan-enable buffer tree under the copied clock gates, scan chains that end on
+a register with reset, axi_clk bounded to each rclk in the constraints, and
+the ECO stage, which since then estimates the nets that its repair changes
+and repairs antennas until none is left.
 
 2 Placement and Outline
 =======================
@@ -56,10 +56,10 @@ west. The planned outline is given in the following table.
 ===============================  ================================  ==================================
 Item                             Plan                              Release run
 ===============================  ================================  ==================================
-Die                              about 4,505 x 1,142 um            4,505.24 x 1,142.40 um (r27)
+Die                              about 4,505 x 1,142 um            4,505.24 x 1,142.40 um (r28)
 Core                             about 4,485 x 1,121 um, 412 rows  4,485.00 x 1,120.64 um, 412 rows
 Die area                         at most 5,160,000 um2             5,146,786 um2
-Utilization (cells, taps, SRAM)  46%                               46.13% at the floorplan
+Utilization (cells, taps, SRAM)  46%                               46.28% at the floorplan
 ===============================  ================================  ==================================
 
 The six SRAM macros stand in one row on the south edge of the core, with port
@@ -90,7 +90,7 @@ centre gap holds the result pins, and a soft blockage covers it from 40 um
 above the core's south edge up to the macro tops. Below the blockage stand
 the result link's output stage and the port buffers of ``res_*`` and
 ``rst_core_n``, and no other logic is meant to stand in the gap, while
-repair and clock buffers may. On the final layout of run r27 the unit
+repair and clock buffers may. On the final layout of run r28 the unit
 placement check still finds 61 other logic cells there, the first a clock
 leaf (section 11).
 
@@ -187,32 +187,33 @@ and free clusters get the same cell with GATE tied high, so gated and free
 registers pass the same number of levels. Each SRAM's ``clk0`` is a leaf of
 its own. The leaves are balanced by load, so some trunk column nets are
 driven by several clkbuf_16 in parallel (GimbalRing-SSW Design Review,
-R44). The clock-tree stage of run r27, whose database is the same file as
-r23's (which r24 reused), gives the tree 1,988 leaf drivers (1,285 of them free, and
-the 121 gates with 582 copies), 101 taps and 361 branch buffers, and 218
-scan-enable buffers feed the copied gates. Every rclk tree is local to its
-lane group.
+R44). The clock-tree stage of run r28 gives the tree 2,062 leaf drivers
+(1,335 of them free, and the 121 gates with 606 copies), 97 taps and 351
+branch buffers, and 178 scan-enable buffers feed the copied gates. Every
+rclk tree is local to its lane group.
 
 The Liberty models carry each clock pin's insertion delay
 (``max_clock_tree_path`` and ``min_clock_tree_path``), and the chip tree must
-be balanced to the block's registers with them. In the models of release 1.3
-the core_clk pin's clock tree path on a rising edge runs from 2.636 to
-3.175 ns at ss, 1.475 to 1.782 ns at tt and 0.984 to 1.184 ns at ff. The
+be balanced to the block's registers with them. In the models of release 1.4
+the core_clk pin's clock tree path on a rising edge runs from 2.653 to
+3.268 ns at ss, 1.481 to 1.832 ns at tt and 0.987 to 1.209 ns at ff. The
 clock targets and results are given in the following table, as skew and
 insertion delay from the own clock report (GimbalRing-SSW Own Checks,
 section 4) on the sign-off's parasitics.
 
 ============  ===========  ==================  ==================  ==================
-Clock         Target (ns)  Run r27, ss (ns)    Run r27, ff (ns)    Run r24, ss (ns)
+Clock         Target (ns)  Run r28, ss (ns)    Run r28, ff (ns)    Run r27, ss (ns)
 ============  ===========  ==================  ==================  ==================
-core_clk      0.6, 3.5     0.555, 3.408        0.203, 1.269        0.550, 3.403
-axi_clk       0.6, 3.5     0.548, 3.372        0.198, 1.248        0.533, 3.373
-rclk0..rclk3  0.5, 3.0     0.246, 2.296 worst  0.098, 0.845 worst  0.252, 2.301 worst
+core_clk      0.6, 3.5     0.643, 3.506        0.231, 1.295        0.555, 3.408
+axi_clk       0.6, 3.5     0.553, 3.379        0.206, 1.257        0.548, 3.372
+rclk0..rclk3  0.5, 3.0     0.410, 2.444 worst  0.160, 0.898 worst  0.246, 2.296 worst
 ============  ===========  ==================  ==================  ==================
 
-In runs r27 and r24 every clock meets its targets at both corners; in run
-r18 (release 1.1) core_clk missed them at ss by 0.231 ns of skew and 0.055
-ns of insertion.
+In run r28 core_clk misses both targets at ss, by 0.043 ns of skew and
+0.006 ns of insertion, with 10,601 sinks against r27's 10,321 (section
+11). Every other clock of run r28 meets its targets at both corners, as every
+clock of run r27 did. In run r18 (release 1.1) core_clk missed them at ss by
+0.231 ns of skew and 0.055 ns of insertion.
 Every core_clk and axi_clk register is eight levels from the pin, gated or
 free, and the level budget puts the farthest sink at about 3.26 ns at ss
 (GimbalRing-SSW Specification, section 7.5).
@@ -256,7 +257,7 @@ The release of each reset needs its clock running. axi_clk runs only while
 ``rst_core_n`` is high, so the release of ``rst_axi_n`` takes effect once
 axi_clk starts. The chip should use the power-on sequence of the four-state
 reset simulation, in which no control output is unknown after reset on the
-RTL and on the final netlist of run r27 (every control output, ``scan_out``
+RTL and on the final netlist of run r28 (every control output, ``scan_out``
 too, known in all 400 cycles). On the final netlist of run r18 ``scan_out``
 was unknown from the first sampled cycle on, since every chain then ended on
 a register without reset:
@@ -293,11 +294,11 @@ in the following table, from the scan stage's report. The final netlist holds
 the same counts.
 
 ==============================  ==================================  ===========================
-Item                            Run r27                             Run r24
+Item                            Run r28                             Run r27
 ==============================  ==================================  ===========================
-Scan flops                      11,419                              11,419
-Flops per chain                 1,427 or 1,428                      1,427 or 1,428
-Lockup latches                  172                                 172
+Scan flops                      11,691                              11,419
+Flops per chain                 1,461 or 1,462                      1,427 or 1,428
+Lockup latches                  178                                 172
 Shift through every chain       8 of 8 on the final netlist         8 of 8 on the final netlist
 ==============================  ==================================  ===========================
 
@@ -316,8 +317,8 @@ table.
 =====  =====  ==========  ==========  ==================================
 Net    Layer  Width (um)  Pitch (um)  Straps in the release run
 =====  =====  ==========  ==========  ==================================
-VDD    met5   1.6         27.2        41 (r27)
-VSS    met5   1.6         27.2        41 (r27)
+VDD    met5   1.6         27.2        41 (r28)
+VSS    met5   1.6         27.2        41 (r28)
 =====  =====  ==========  ==========  ==================================
 
 The chip grid must feed both ends of every met5 strap, at the west and east
@@ -332,13 +333,14 @@ ends adds to it and must be budgeted at the chip level. The figures are given
 in the following table.
 
 =====================  ==================================  ======================================
-Figure                 Run r27                             Run r24
+Figure                 Run r28                             Run r27
 =====================  ==================================  ======================================
-Static drop on VDD     0.84% (15.0 mV)                     0.84% (15.0 mV)
-Power at tt            142.4 mW, 60.0 mW in the SRAMs      142.4 mW, 60.0 mW in the SRAMs
+Static drop on VDD     0.84% (15.1 mV)                     0.84% (15.0 mV)
+Power at tt            143.7 mW, 60.0 mW in the SRAMs      142.4 mW, 60.0 mW in the SRAMs
 =====================  ==================================  ======================================
 
-The drop on VSS in run r27 is 0.84% (15.1 mV), as in r24.
+The drop on VSS in run r28 is 0.85% (15.3 mV), against 0.84% (15.1 mV) in
+r27.
 
 8 Routing Layers
 ================
@@ -425,15 +427,14 @@ arrival (``-reference_pin``), as the block was timed.
 The views are made by the commands and commits given in the following table.
 
 =================================  ==========================================  ==========================================
-Item                               Release 1.3                                 Release 1.2
+Item                               Release 1.4                                 Release 1.3
 =================================  ==========================================  ==========================================
-Run                                r27                                         r24
-Commit                             ``aac7f22``, from an empty build folder     ``00fe342``, with run r23's stages up to
-                                                                               routing (``a37abce``) reused by hash
+Run                                r28                                         r27
+Commit                             ``1895103``, from an empty build folder     ``aac7f22``, from an empty build folder
 Command                            ``make signoff SIGNOFF_FLAGS=--record``,    ``make signoff SIGNOFF_FLAGS=--record``,
                                    then ``make -j3 handoff THREADS=1``         then ``make -j3 handoff THREADS=1``
 Layout                             filled, after the ECO                       filled, after the ECO
-Time of the hand-off               417 s, beside the sign-off                  541 s, beside the sign-off
+Time of the hand-off               261 s, beside the sign-off                  417 s, beside the sign-off
 =================================  ==========================================  ==========================================
 
 10.1 Gray-Bus Report
@@ -449,18 +450,18 @@ hand-off, while a report that cannot be made does. The worst figures are given
 in the following table.
 
 =======  ==========================================  ============================================
-Corner   Run r27 (delay, skew in ns)                 Run r24 (delay, skew in ns)
+Corner   Run r28 (delay, skew in ns)                 Run r27 (delay, skew in ns)
 =======  ==========================================  ============================================
-ss       2.342, 0.294                                2.344, 0.292
-tt       1.156, 0.165                                1.156, 0.163
-ff       0.758, 0.119                                0.759, 0.118
+ss       2.332, 0.309                                2.342, 0.294
+tt       1.124, 0.144                                1.156, 0.165
+ff       0.732, 0.100                                0.758, 0.119
 =======  ==========================================  ============================================
 
-Every bus of run r27 passes at every corner. The worst delay at ss is on
-``u_lane3``'s read pointer, and the worst skew on ``u_lane2``'s. After each shift-mode hold
-repair every bit of a pointer bus now gets the delay cells of its slowest bit
-(GimbalRing-SSW Specification, section 7.6), which the flow of run r11 did not
-do. The report of run r27 (``make -j3 handoff THREADS=1`` on its layout)
+Every bus of run r28 passes at every corner. The worst delay and the worst
+skew are on ``u_lane0``'s read pointer at every corner. After each
+shift-mode hold repair every bit of a pointer bus now gets the delay cells of
+its slowest bit (GimbalRing-SSW Specification, section 7.6), which the flow
+of run r11 did not do. The report of run r28 (``make -j3 handoff THREADS=1`` on its layout)
 reads::
 
     INFO  database: build/flow/final.odb
@@ -470,30 +471,30 @@ reads::
     INFO  clocks: propagated
     INFO  limits: datapath delay 8.0 ns, bit-to-bit skew 1.0 ns
     verdict lane     bus            corner    delay_ns   skew_ns
-    PASS  u_lane0  write_pointer  slow         0.935     0.110
-    PASS  u_lane0  write_pointer  typical      0.482     0.079
-    PASS  u_lane0  write_pointer  fast         0.315     0.059
-    PASS  u_lane0  read_pointer   slow         2.337     0.255
-    PASS  u_lane0  read_pointer   typical      1.152     0.146
-    PASS  u_lane0  read_pointer   fast         0.757     0.105
-    PASS  u_lane1  write_pointer  slow         0.908     0.104
-    PASS  u_lane1  write_pointer  typical      0.462     0.068
-    PASS  u_lane1  write_pointer  fast         0.302     0.051
-    PASS  u_lane1  read_pointer   slow         0.957     0.120
-    PASS  u_lane1  read_pointer   typical      0.490     0.084
-    PASS  u_lane1  read_pointer   fast         0.318     0.063
-    PASS  u_lane2  write_pointer  slow         0.942     0.135
-    PASS  u_lane2  write_pointer  typical      0.484     0.090
-    PASS  u_lane2  write_pointer  fast         0.315     0.064
-    PASS  u_lane2  read_pointer   slow         2.308     0.294
-    PASS  u_lane2  read_pointer   typical      1.138     0.165
-    PASS  u_lane2  read_pointer   fast         0.749     0.119
-    PASS  u_lane3  write_pointer  slow         0.955     0.189
-    PASS  u_lane3  write_pointer  typical      0.500     0.123
-    PASS  u_lane3  write_pointer  fast         0.329     0.090
-    PASS  u_lane3  read_pointer   slow         2.342     0.285
-    PASS  u_lane3  read_pointer   typical      1.156     0.160
-    PASS  u_lane3  read_pointer   fast         0.758     0.116
+    PASS  u_lane0  write_pointer  slow         0.909     0.081
+    PASS  u_lane0  write_pointer  typical      0.463     0.060
+    PASS  u_lane0  write_pointer  fast         0.303     0.046
+    PASS  u_lane0  read_pointer   slow         2.332     0.309
+    PASS  u_lane0  read_pointer   typical      1.124     0.144
+    PASS  u_lane0  read_pointer   fast         0.732     0.100
+    PASS  u_lane1  write_pointer  slow         2.208     0.148
+    PASS  u_lane1  write_pointer  typical      1.080     0.083
+    PASS  u_lane1  write_pointer  fast         0.715     0.067
+    PASS  u_lane1  read_pointer   slow         0.905     0.042
+    PASS  u_lane1  read_pointer   typical      0.438     0.021
+    PASS  u_lane1  read_pointer   fast         0.275     0.015
+    PASS  u_lane2  write_pointer  slow         0.890     0.063
+    PASS  u_lane2  write_pointer  typical      0.450     0.047
+    PASS  u_lane2  write_pointer  fast         0.295     0.038
+    PASS  u_lane2  read_pointer   slow         0.872     0.033
+    PASS  u_lane2  read_pointer   typical      0.425     0.019
+    PASS  u_lane2  read_pointer   fast         0.272     0.017
+    PASS  u_lane3  write_pointer  slow         0.917     0.114
+    PASS  u_lane3  write_pointer  typical      0.470     0.079
+    PASS  u_lane3  write_pointer  fast         0.308     0.059
+    PASS  u_lane3  read_pointer   slow         2.139     0.085
+    PASS  u_lane3  read_pointer   typical      1.034     0.039
+    PASS  u_lane3  read_pointer   fast         0.673     0.032
     PASS
 
 10.2 Lane-Frequency Run
@@ -503,26 +504,26 @@ The hand-off asks for a testbench run with each lane clock at a different
 frequency (70.00, 78.00, 70.05 and 74.00 MHz), without elastic-buffer
 overflow or underflow and within the turnaround bound of 80 core cycles.
 ``make lane-frequency NETLIST=build/flow/final.v`` runs it on the final
-netlist with the kit's cell and SRAM models. The results of runs r27 and r24
+netlist with the kit's cell and SRAM models. The results of runs r28 and r27
 are given in the following table.
 
 ======================================  ==================  ==================
-Figure                                  Run r27             Run r24
+Figure                                  Run r28             Run r27
 ======================================  ==================  ==================
 Worst turnaround (core cycles)          54 of at most 80    54 of at most 80
 Elastic-buffer errors                   0                   0
 Packets received                        120                 120
-Build and run                           259 s and 84 s      322 s and 100 s
+Build and run                           163 s and 63 s      259 s and 84 s
 Result                                  PASS                PASS
 ======================================  ==================  ==================
 
 11 Open Items
 =============
 
-The sign-off of run r27 ends ``SIGNOFF PASS`` with 29 checks passed, among
+The sign-off of run r28 ends ``SIGNOFF PASS`` with 29 checks passed, among
 them slack, electrical, antenna, DRC and LVS (the SRAMs as black boxes).
-Run r27 built every stage from an empty build folder in one invocation. The
-sign-off with ``--release`` was not run on its build. The items that are
+Run r28 built every stage from an empty build folder in one invocation. The
+sign-off with ``--release`` on its build passed with 30 checks. The items that are
 open are listed in the following table, with the run that gives their
 figure. The keys of ``signoff/pending`` are given where an item stands
 there.
@@ -530,31 +531,32 @@ there.
 =======================================  ====================================================  =========  =========================
 Item                                     Figure                                                Run        Key
 =======================================  ====================================================  =========  =========================
-Unit placement                           7 of 10 units more than 50 um outside their boxes     r27        ``unit-placement``
-                                         (worst ``u_wseq1``, 1,527 um), 61 other logic cells
+Unit placement                           7 of 10 units more than 50 um outside their boxes     r28        ``unit-placement``
+                                         (worst ``u_wseq1``, 1,511 um), 61 other logic cells
                                          in the centre gap
-Surviving mutants                        3 (CORDIC queue, ``u_pes1.a_strong``), within the     r27
+core_clk tree at ss                      skew 0.643 ns and insertion 3.506 ns, against 0.6     r28        ``clock-trees``
+                                         and 3.5 ns (section 4)
+Surviving mutants                        3 (CORDIC queue, ``u_pes1.a_strong``), within the     r28
                                          sign-off's bar
-DRC and LVS of the SRAMs                 insides and density rules not checked, SRAMs as       r27
+DRC and LVS of the SRAMs                 insides and density rules not checked, SRAMs as       r28
                                          black boxes in LVS
 Capture with ``test_mode`` high          not constrained, only shift and functional modes      none
 Scan chain order                         not a hand-off view (section 6)                       none
 Sign-off configuration                   names ``build/flow/final.odb`` itself, apart from     none
                                          ``SIGNOFF_DB``
-RTL changed after release 1.3            not laid out or signed off (section 1)                none
 =======================================  ====================================================  =========  =========================
 
-Every setup and hold path of run r27 passes, the worst at +0.219 ns of setup
-at ss (``res_ready`` into the result link's output registers) and +0.099 ns
-of hold at ff in shift mode, and no pin is over its slew or capacitance
+Every setup and hold path of run r28 passes, the worst at +0.178 ns of setup
+at ss (``res_ready`` into the result link's output registers) and +0.086 ns
+of hold at ff in both modes, and no pin is over its slew or capacitance
 limit at any corner. The flow's own two-corner sessions leave hold into
 axi_clk to single-corner timing, so no flow stage repairs it; the sign-off,
 one corner at a time, passes it.
 
-Against release 1.2 (run r24) the ECO stage routes only the nets that its
-repair changed and the clock trunk's 501 nets, in 3,035 s in run r27
-against 7,622 s for the whole block in r24; the setup figure at ss moved
-from +0.231 to +0.219 ns and the shift-mode hold at ff from +0.089 to
-+0.099 ns. The design is about 2.5 times the size first planned
-(specification, section 7.8). It meets the sign-off's size check, which
-allows 1.5 times the locked ceiling of 76,000 cells.
+Against release 1.3 (run r27) the worst setup at ss moved from +0.219 ns
+to +0.178 ns, and the worst hold at ff from +0.099 ns in shift mode to
++0.086 ns in both modes. The ECO stage of run r28 routed the nets that its
+repair changed and the clock trunk's 487 nets in 3,208 s, against 3,035 s in
+r27. The design is about 2.5 times the size first planned (specification,
+section 7.8). It meets the sign-off's size check, which allows 1.5 times the
+locked ceiling of 76,000 cells.

@@ -8,17 +8,17 @@ gimbalring,bench_packets,120
 gimbalring,bench_te_identical0,39
 gimbalring,bench_te_identical1,39
 gimbalring,bench_turnaround_cycles,54
-gimbalring,cell_area_um2,885644
+gimbalring,cell_area_um2,897894
 gimbalring,core_area_um2,5.02607e+06
 gimbalring,die_area_um2,5.14679e+06
-gimbalring,excepted_endpoints,756
+gimbalring,excepted_endpoints,790
 gimbalring,exceptions,15
-gimbalring,hold_slack_ns,0.099093
+gimbalring,hold_slack_ns,0.085881
 gimbalring,max_delays_ns,8
 gimbalring,multicycles,3
 gimbalring,period_ns,12.5
-gimbalring,power_mw,142.371
-gimbalring,setup_slack_ns,0.218794
-gimbalring,synth_cells,96481
-gimbalring,timed_endpoints,54828
-gimbalring,wire_length_um,4.88858e+06
+gimbalring,power_mw,143.677
+gimbalring,setup_slack_ns,0.178427
+gimbalring,synth_cells,97400
+gimbalring,timed_endpoints,56040
+gimbalring,wire_length_um,4.96821e+06

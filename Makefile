@@ -34,9 +34,10 @@ LATE_SETTINGS    := $(SETTINGS) flow/settings_backend.tcl flow/report.tcl
 SCAN_INPUTS      := $(BUILD)/place.hash flow/scan.tcl $(LATE_SETTINGS)
 CTS_INPUTS       := $(BUILD)/scan.hash flow/cts.tcl flow/cts_core_tree.tcl flow/cts_shift_taps.tcl flow/gray_equalize.tcl $(LATE_SETTINGS) constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS     := $(BUILD)/cts.hash flow/route.tcl $(LATE_SETTINGS) constraints/func.sdc
-ECO_INPUTS       := $(BUILD)/route.hash flow/eco.tcl flow/gray_equalize.tcl $(LATE_SETTINGS) constraints/func.sdc \
-                    constraints/shift.sdc
-FINISH_INPUTS    := $(BUILD)/eco.hash flow/finish.tcl flow/stream.py $(LATE_SETTINGS)
+ECO_INPUTS       := $(BUILD)/route.hash flow/eco.tcl flow/eco_common.tcl flow/gray_equalize.tcl $(LATE_SETTINGS) \
+                    constraints/func.sdc constraints/shift.sdc
+CLOCK_ECO_INPUTS := $(BUILD)/eco.hash flow/clock_eco.tcl flow/eco_common.tcl $(LATE_SETTINGS) constraints/func.sdc
+FINISH_INPUTS    := $(BUILD)/clock_eco.hash flow/finish.tcl flow/stream.py $(LATE_SETTINGS)
 
 # Layouts merged into the GDS, and the LEFs that the DEF is read with
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -73,7 +74,7 @@ endef
 # Flow
 # ----------------------------------------------------------------------------
 
-.PHONY: views synth floorplan pdn place scan cts route finish eco layout flow ci-flow check-floorplan \
+.PHONY: views synth floorplan pdn place scan cts route eco clock_eco finish layout flow ci-flow check-floorplan \
         check-floorplan-fault check-units check-units-fault clean-flow
 
 flow: place
@@ -107,15 +108,22 @@ route: cts
 # extraction and a third round likewise, then the report on the result's
 # own parasitics (flow/eco.tcl). A routing step that stops on a pin without
 # an access point exits with status 3 and runs again, up to six times.
+route_retry = { for try in 1 2 3 4 5 6; do $(1); status=$$?; [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ]; }
 ECO_STEP_RUN = ECO_STEP=$(1) ECO_LOG=$(BUILD)/eco.log $(OPENROAD_ROUTE) flow/eco.tcl
-ECO_ROUTE_RUN = { for try in 1 2 3 4 5 6; do $(call ECO_STEP_RUN,$(1)); status=$$?; \
-    [ $$status -eq 3 ] || break; done; [ $$status -eq 0 ]; }
+ECO_ROUTE_RUN = $(call route_retry,$(call ECO_STEP_RUN,$(1)))
 ECO_RUN = $(foreach step,func shift route_shift extract second route_second extract_second third route_third report,\
     $(if $(filter route_%,$(step)),$(call ECO_ROUTE_RUN,$(step)),$(call ECO_STEP_RUN,$(step))) &&) true
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),,$(BUILD)/eco.odb,{ $(ECO_RUN); })
 
-finish: eco
+# Second drivers for the late core_clk taps on the ECO's layout, routed
+# the same way (flow/clock_eco.tcl)
+CLOCK_ECO_STEP_RUN = CLOCK_ECO_STEP=$(1) ECO_LOG=$(BUILD)/clock_eco.log $(OPENROAD_ROUTE) flow/clock_eco.tcl
+clock_eco: eco
+	$(call run_stage,clock_eco,$(CLOCK_ECO_INPUTS),,$(BUILD)/clock_eco.odb,{ $(call CLOCK_ECO_STEP_RUN,place) && \
+	    $(call route_retry,$(call CLOCK_ECO_STEP_RUN,route)) && $(call CLOCK_ECO_STEP_RUN,report); })
+
+finish: clock_eco
 	$(call run_stage,finish,$(FINISH_INPUTS),,$(BUILD)/final.gds,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })
 
 layout: finish

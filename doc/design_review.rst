@@ -696,8 +696,8 @@ Runs r25 and r26 and the trials on run r24's databases before them
 The cases in the following table were found in release 1.3's RTL (commit
 ``aac7f22``), together with the new failing cases of R13 and R15. Each is
 fixed in the RTL and covered by a test that fails on release 1.3's RTL and
-passes on the fixed RTL. The fixed RTL has not yet been laid out or signed
-off.
+passes on the fixed RTL. The fixed RTL was laid out and signed off in run
+r28.
 
 .. list-table::
    :header-rows: 1

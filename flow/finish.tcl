@@ -15,7 +15,7 @@ foreach master $sram_masters {
     read_liberty $view_dir/$master.lib
 }
 read_liberty $lib_slow
-read_db $build_dir/eco.odb
+read_db $build_dir/clock_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_eco.tcl
-# Second drivers for the late core_clk taps
+# Late core_clk branches onto nearer taps
 # ============================================================================
 #
 # CLOCK_ECO_STEP=place   eco.odb and its slow parasitics in,
@@ -20,12 +20,14 @@ if {$step ni {place route report}} {
     error "clock_eco: unknown CLOCK_ECO_STEP $step"
 }
 
-# Tree targets of core_clk, and the margin under them at which a tap gets a
-# second driver. The margin covers the change in the leaves' arrivals from
-# the ECO's routing and the sign-off's own extraction.
+# Tree targets of core_clk, the margin under them at which a tap gives up
+# branches, and the least distance that a branch must gain by its move. The
+# margin covers the change in the leaves' arrivals from this stage's routing
+# and the sign-off's own extraction.
 set skew_target      0.6
 set insertion_target 3.5
-set tree_margin      0.1
+set tree_margin      0.05
+set tap_gain         100
 set antenna_drt_rounds 6
 
 read_lef $tech_lef
@@ -101,7 +103,7 @@ proc measure {} {
     }
     set taps {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clock_tap_* [$inst getName]] || [string match *_parallel [$inst getName]]} continue
+        if {![string match clock_tap_* [$inst getName]]} continue
         dict set taps [$inst getName] [latest_leaf $inst]
     }
     return [list $earliest $latest $taps]
@@ -115,15 +117,37 @@ proc write_leaves {title earliest latest} {
 }
 
 # ----------------------------------------------------------------------------
-# Second drivers
+# Branches to nearer taps
 # ----------------------------------------------------------------------------
 
-# A tap drives its branches from the centre of its column side, and some of
-# them lie far from it: run r28's layout had one tap 0.6 ns from input to
-# output at the slow corner with 0.86 mm of loads, against 0.3 ns for a
-# light tap. Each tap whose latest leaf is within the margin of a target gets
-# a second clkbuf_16 beside it, on the same input and output nets, as the
-# trunk's halves have.
+# The taps of a column side all sit at the centre of its leaves, and some of
+# their branches lie far away: on run r28's layout clock_tap_8_south_56 took
+# 0.596 ns from input to output at the slow corner with a branch 0.69 mm
+# off, against about 0.4 ns for its neighbours, and its leaves were the
+# latest of the tree. Each branch of a tap whose latest leaf is within the
+# margin of a target moves to the nearest tap that is at least tap_gain um
+# nearer to it, has fewer than tap_size branches and a latest leaf at least
+# twice the margin earlier. Only tap nets change. A second driver beside such a tap, routed
+# by this stage, made the tap nets and their column net longer and the
+# leaves up to 0.08 ns later (two trials on r28's database).
+proc tap_distance {branch tap} {
+    lassign [[$branch findITerm A] getAvgXY] found x y
+    lassign [[$tap findITerm X] getAvgXY] found tap_x tap_y
+    return [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Branch buffers on a tap's net, which also carries the test input of an
+# rclk multiplexer on some north taps
+proc branches_of {tap} {
+    set branches {}
+    foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match clock_branch_* [$load getName]]} continue
+        lappend branches $load
+    }
+    return $branches
+}
+
 if {$step eq "place"} {
     file delete $report_file $build_dir/eco_clock_blocked.txt
     read_spef -corner slow $build_dir/eco_slow.spef
@@ -131,30 +155,57 @@ if {$step eq "place"} {
     write_leaves "Before the clock ECO" $earliest $latest
     set limit [expr {min($insertion_target, $earliest + $skew_target) - $tree_margin}]
 
+    set block [ord::get_db_block]
+    set loads {}
+    dict for {name arrival} $taps {
+        dict set loads $name [llength [branches_of [$block findInst $name]]]
+    }
+    set report [open $report_file a]
+    puts $report [format "Branches of the taps whose latest leaf is at or after %.3f ns
+" $limit]
     set removed [remove_decap]
     set start [snapshot]
-    set block [ord::get_db_block]
-    set report [open $report_file a]
-    puts $report [format "Taps whose latest leaf is at or after %.3f ns get a second driver\n" $limit]
-    set added 0
+    set moved 0
+    set involved {}
     dict for {name arrival} $taps {
         if {$arrival < $limit} continue
         set tap [$block findInst $name]
-        lassign [$tap getLocation] x y
-        set driver [odb::dbInst_create $block [$tap getMaster] ${name}_parallel]
-        $driver setLocation $x $y
-        $driver setPlacementStatus PLACED
-        [$driver findITerm A] connect [[$tap findITerm A] getNet]
-        [$driver findITerm X] connect [[$tap findITerm X] getNet]
-        puts $report [format "  %-28s latest leaf %.3f ns" $name $arrival]
-        incr added
+        foreach branch [branches_of $tap] {
+            set best ""
+            set best_distance [expr {[tap_distance $branch $tap] - $tap_gain}]
+            dict for {other other_arrival} $taps {
+                if {$other_arrival > $limit - 2 * $tree_margin || [dict get $loads $other] >= $tap_size} continue
+                set distance [tap_distance $branch [$block findInst $other]]
+                if {$distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            puts $report [format "  %-18s from %-24s (latest leaf %.3f ns, %4.0f um) to %-24s (%.3f ns, %4.0f um)" \
+                              [$branch getName] $name $arrival [tap_distance $branch $tap] $best \
+                              [dict get $taps $best] $best_distance]
+            dict set involved $name $arrival
+            dict set involved $best [dict get $taps $best]
+            set iterm [$branch findITerm A]
+            $iterm disconnect
+            $iterm connect [[[$block findInst $best] findITerm X] getNet]
+            dict incr loads $best
+            dict incr loads $name -1
+            incr moved
+        }
     }
-    puts $report "\n$added taps get a second driver\n"
+    puts $report "\n$moved branches move\n"
     close $report
-    # Routed incrementally, the tap and column nets lost their non-default
-    # rule to congestion at the taps (GRT-0273) and came out on met1 and
-    # met2 or twice as long, later by up to 0.15 ns. Global routing of the
-    # whole block gives them their guides as the route stage did.
+    set file [open $build_dir/clock_eco_taps.txt w]
+    dict for {name arrival} $involved {
+        puts $file "$name $arrival"
+    }
+    close $file
+
+    # Global routing of the whole block, since routed incrementally the
+    # changed clock nets lost their non-default rule to congestion at the
+    # taps (GRT-0273) and came out on met1 and met2 or twice as long
     legalize $start clock 0
     write_db $build_dir/clock_eco_placed.odb
     exit
@@ -179,9 +230,11 @@ extract_corners $build_dir/clock_eco $corners
 lassign [measure] earliest latest taps
 write_leaves "After the clock ECO" $earliest $latest
 set report [open $report_file a]
-dict for {name arrival} $taps {
-    if {[[ord::get_db_block] findInst ${name}_parallel] eq "NULL"} continue
-    puts $report [format "  %-28s latest leaf %.3f ns" $name $arrival]
+puts $report "Latest leaf of each tap, before and after\n"
+foreach line [split [exec cat $build_dir/clock_eco_taps.txt] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name before
+    puts $report [format "  %-24s %.3f %.3f ns" $name $before [dict get $taps $name]]
 }
 puts $report ""
 close $report

@@ -768,3 +768,34 @@ r28.
      - Configuration crossing check
        (``scripts/config_crossing_check.py``), every register cleared by
        the AXI reset traced to core_clk logic
+
+13 Cases Raised by Run r28
+==========================
+
+Run r28, the first layout of the mended RTL, raised the case in the
+following table. Run r29 lays out the same RTL with the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R52
+     - On run r28's layout the core_clk tree missed its targets at ss,
+       3.506 ns of insertion and 0.643 ns of skew against 3.5 and 0.6 ns.
+       The taps of a column side all sit at the centre of its leaves, and
+       ``clock_tap_8_south_56`` drove a branch 694 um away. It took
+       0.596 ns from input to output, against about 0.45 ns for its
+       neighbours, and its leaves were the latest of the tree.
+     - Serious
+     - A clock ECO stage after the ECO takes the taps whose latest leaf
+       is within 0.05 ns of a target. Each of their branches moves to the
+       nearest tap that is at least 100 um nearer to it, has fewer than
+       four branches and a latest leaf at least 0.1 ns before that
+       margin. Only tap nets change, and the stage routes them as the ECO
+       does, after a global route of the whole block.
+     - Own clock report on run r29 (GimbalRing-SSW Own Checks, section 4)

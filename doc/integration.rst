@@ -20,12 +20,17 @@ an AXI4-Lite port holds the configuration. The function, the ports and the
 registers are given in the GimbalRing-SSW specification and the GimbalRing-SSW
 interface specification.
 
-These notes describe release 1.4, built from commit ``1895103``. Its
-figures come from run r28, ``make signoff SIGNOFF_FLAGS=--record`` in a
-fresh clone of that commit with an empty build folder, in one invocation.
-Figures of release 1.3 (run r27, commit ``aac7f22``) are given beside them.
-The sign-off ends ``SIGNOFF PASS``. Two of the own checks fail, those of the
-unit places and of the clock trees (section 11).
+These notes describe release 1.5, built from commit ``aa51881``. Its
+figures come from run r29, ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of that commit, whose stages from synthesis to routing are run
+r28's, reused by their input hashes. Figures of release 1.4 (run r28,
+commit ``1895103``) are given beside them. The sign-off ends ``SIGNOFF
+PASS``. One of the own checks fails, that of the unit places (section 11).
+
+Against release 1.4 the block's ports, pin positions, budgets, constraints
+and RTL are unchanged. A clock ECO stage after the ECO moves four core_clk
+branches to nearer taps, so that core_clk meets its tree targets
+(GimbalRing-SSW Design Review, R52, and section 4).
 
 Against release 1.3 the block's ports, pin positions, budgets, constraints
 and flow are unchanged. The RTL is mended in the write sequencers, the error
@@ -56,7 +61,7 @@ west. The planned outline is given in the following table.
 ===============================  ================================  ==================================
 Item                             Plan                              Release run
 ===============================  ================================  ==================================
-Die                              about 4,505 x 1,142 um            4,505.24 x 1,142.40 um (r28)
+Die                              about 4,505 x 1,142 um            4,505.24 x 1,142.40 um (r29)
 Core                             about 4,485 x 1,121 um, 412 rows  4,485.00 x 1,120.64 um, 412 rows
 Die area                         at most 5,160,000 um2             5,146,786 um2
 Utilization (cells, taps, SRAM)  46%                               46.28% at the floorplan
@@ -90,7 +95,7 @@ centre gap holds the result pins, and a soft blockage covers it from 40 um
 above the core's south edge up to the macro tops. Below the blockage stand
 the result link's output stage and the port buffers of ``res_*`` and
 ``rst_core_n``, and no other logic is meant to stand in the gap, while
-repair and clock buffers may. On the final layout of run r28 the unit
+repair and clock buffers may. On the final layout of run r29 the unit
 placement check still finds 61 other logic cells there, the first a clock
 leaf (section 11).
 
@@ -187,32 +192,33 @@ and free clusters get the same cell with GATE tied high, so gated and free
 registers pass the same number of levels. Each SRAM's ``clk0`` is a leaf of
 its own. The leaves are balanced by load, so some trunk column nets are
 driven by several clkbuf_16 in parallel (GimbalRing-SSW Design Review,
-R44). The clock-tree stage of run r28 gives the tree 2,062 leaf drivers
-(1,335 of them free, and the 121 gates with 606 copies), 97 taps and 351
-branch buffers, and 178 scan-enable buffers feed the copied gates. Every
-rclk tree is local to its lane group.
+R44). The clock-tree stage of run r28, whose tree run r29 keeps, gives
+the tree 2,062 leaf drivers (1,335 of them free, and the 121 gates with 606
+copies), 97 taps and 351 branch buffers, and 178 scan-enable buffers feed
+the copied gates. The clock ECO of run r29 moves four branches of the two
+latest taps to taps nearer to them. Every rclk tree is local to its lane
+group.
 
 The Liberty models carry each clock pin's insertion delay
 (``max_clock_tree_path`` and ``min_clock_tree_path``), and the chip tree must
-be balanced to the block's registers with them. In the models of release 1.4
+be balanced to the block's registers with them. In the models of release 1.5
 the core_clk pin's clock tree path on a rising edge runs from 2.653 to
-3.268 ns at ss, 1.481 to 1.832 ns at tt and 0.987 to 1.209 ns at ff. The
+3.211 ns at ss, 1.481 to 1.790 ns at tt and 0.987 to 1.184 ns at ff. The
 clock targets and results are given in the following table, as skew and
 insertion delay from the own clock report (GimbalRing-SSW Own Checks,
 section 4) on the sign-off's parasitics.
 
 ============  ===========  ==================  ==================  ==================
-Clock         Target (ns)  Run r28, ss (ns)    Run r28, ff (ns)    Run r27, ss (ns)
+Clock         Target (ns)  Run r29, ss (ns)    Run r29, ff (ns)    Run r28, ss (ns)
 ============  ===========  ==================  ==================  ==================
-core_clk      0.6, 3.5     0.643, 3.506        0.231, 1.295        0.555, 3.408
-axi_clk       0.6, 3.5     0.553, 3.379        0.206, 1.257        0.548, 3.372
-rclk0..rclk3  0.5, 3.0     0.410, 2.444 worst  0.160, 0.898 worst  0.246, 2.296 worst
+core_clk      0.6, 3.5     0.584, 3.447        0.204, 1.269        0.643, 3.506
+axi_clk       0.6, 3.5     0.553, 3.379        0.206, 1.257        0.553, 3.379
+rclk0..rclk3  0.5, 3.0     0.410, 2.444 worst  0.160, 0.898 worst  0.410, 2.444 worst
 ============  ===========  ==================  ==================  ==================
 
-In run r28 core_clk misses both targets at ss, by 0.043 ns of skew and
-0.006 ns of insertion, with 10,601 sinks against r27's 10,321 (section
-11). Every other clock of run r28 meets its targets at both corners, as every
-clock of run r27 did. In run r18 (release 1.1) core_clk missed them at ss by
+Every clock of run r29 meets its targets at both corners. In run r28 core_clk
+missed both at ss, by 0.043 ns of skew and 0.006 ns of insertion, with
+10,601 sinks against release 1.3's 10,321, and in run r18 (release 1.1) by
 0.231 ns of skew and 0.055 ns of insertion.
 Every core_clk and axi_clk register is eight levels from the pin, gated or
 free, and the level budget puts the farthest sink at about 3.26 ns at ss
@@ -257,7 +263,7 @@ The release of each reset needs its clock running. axi_clk runs only while
 ``rst_core_n`` is high, so the release of ``rst_axi_n`` takes effect once
 axi_clk starts. The chip should use the power-on sequence of the four-state
 reset simulation, in which no control output is unknown after reset on the
-RTL and on the final netlist of run r28 (every control output, ``scan_out``
+RTL and on the final netlist of run r29 (every control output, ``scan_out``
 too, known in all 400 cycles). On the final netlist of run r18 ``scan_out``
 was unknown from the first sampled cycle on, since every chain then ended on
 a register without reset:
@@ -294,11 +300,11 @@ in the following table, from the scan stage's report. The final netlist holds
 the same counts.
 
 ==============================  ==================================  ===========================
-Item                            Run r28                             Run r27
+Item                            Run r29                             Run r28
 ==============================  ==================================  ===========================
-Scan flops                      11,691                              11,419
-Flops per chain                 1,461 or 1,462                      1,427 or 1,428
-Lockup latches                  178                                 172
+Scan flops                      11,691                              11,691
+Flops per chain                 1,461 or 1,462                      1,461 or 1,462
+Lockup latches                  178                                 178
 Shift through every chain       8 of 8 on the final netlist         8 of 8 on the final netlist
 ==============================  ==================================  ===========================
 
@@ -317,8 +323,8 @@ table.
 =====  =====  ==========  ==========  ==================================
 Net    Layer  Width (um)  Pitch (um)  Straps in the release run
 =====  =====  ==========  ==========  ==================================
-VDD    met5   1.6         27.2        41 (r28)
-VSS    met5   1.6         27.2        41 (r28)
+VDD    met5   1.6         27.2        41 (r29)
+VSS    met5   1.6         27.2        41 (r29)
 =====  =====  ==========  ==========  ==================================
 
 The chip grid must feed both ends of every met5 strap, at the west and east
@@ -333,14 +339,13 @@ ends adds to it and must be budgeted at the chip level. The figures are given
 in the following table.
 
 =====================  ==================================  ======================================
-Figure                 Run r28                             Run r27
+Figure                 Run r29                             Run r28
 =====================  ==================================  ======================================
-Static drop on VDD     0.84% (15.1 mV)                     0.84% (15.0 mV)
-Power at tt            143.7 mW, 60.0 mW in the SRAMs      142.4 mW, 60.0 mW in the SRAMs
+Static drop on VDD     0.84% (15.2 mV)                     0.84% (15.1 mV)
+Power at tt            143.7 mW, 60.0 mW in the SRAMs      143.7 mW, 60.0 mW in the SRAMs
 =====================  ==================================  ======================================
 
-The drop on VSS in run r28 is 0.85% (15.3 mV), against 0.84% (15.1 mV) in
-r27.
+The drop on VSS in run r29 is 0.85% (15.3 mV), as in r28.
 
 8 Routing Layers
 ================
@@ -427,14 +432,14 @@ arrival (``-reference_pin``), as the block was timed.
 The views are made by the commands and commits given in the following table.
 
 =================================  ==========================================  ==========================================
-Item                               Release 1.4                                 Release 1.3
+Item                               Release 1.5                                 Release 1.4
 =================================  ==========================================  ==========================================
-Run                                r28                                         r27
-Commit                             ``1895103``, from an empty build folder     ``aac7f22``, from an empty build folder
+Run                                r29                                         r28
+Commit                             ``aa51881``, on r28's stages up to routing  ``1895103``, from an empty build folder
 Command                            ``make signoff SIGNOFF_FLAGS=--record``,    ``make signoff SIGNOFF_FLAGS=--record``,
                                    then ``make -j3 handoff THREADS=1``         then ``make -j3 handoff THREADS=1``
-Layout                             filled, after the ECO                       filled, after the ECO
-Time of the hand-off               261 s, beside the sign-off                  417 s, beside the sign-off
+Layout                             filled, after the clock ECO                 filled, after the ECO
+Time of the hand-off               273 s, beside the sign-off                  261 s, beside the sign-off
 =================================  ==========================================  ==========================================
 
 10.1 Gray-Bus Report
@@ -450,19 +455,20 @@ hand-off, while a report that cannot be made does. The worst figures are given
 in the following table.
 
 =======  ==========================================  ============================================
-Corner   Run r28 (delay, skew in ns)                 Run r27 (delay, skew in ns)
+Corner   Run r29 (delay, skew in ns)                 Run r28 (delay, skew in ns)
 =======  ==========================================  ============================================
-ss       2.332, 0.309                                2.342, 0.294
-tt       1.124, 0.144                                1.156, 0.165
-ff       0.732, 0.100                                0.758, 0.119
+ss       2.332, 0.309                                2.332, 0.309
+tt       1.124, 0.144                                1.124, 0.144
+ff       0.732, 0.100                                0.732, 0.100
 =======  ==========================================  ============================================
 
-Every bus of run r28 passes at every corner. The worst delay and the worst
+Every bus of run r29 passes at every corner, with r28's figures, since
+the clock ECO left the pointer buses' nets alone. The worst delay and the worst
 skew are on ``u_lane0``'s read pointer at every corner. After each
 shift-mode hold repair every bit of a pointer bus now gets the delay cells of
 its slowest bit (GimbalRing-SSW Specification, section 7.6), which the flow
-of run r11 did not do. The report of run r28 (``make -j3 handoff THREADS=1`` on its layout)
-reads::
+of run r11 did not do. The report of run r29 (``make -j3 handoff
+THREADS=1`` on its layout) reads::
 
     INFO  database: build/flow/final.odb
     INFO  parasitics: build/handoff/gimbalring_ss_100C_1v60.spef (slow)
@@ -504,41 +510,40 @@ The hand-off asks for a testbench run with each lane clock at a different
 frequency (70.00, 78.00, 70.05 and 74.00 MHz), without elastic-buffer
 overflow or underflow and within the turnaround bound of 80 core cycles.
 ``make lane-frequency NETLIST=build/flow/final.v`` runs it on the final
-netlist with the kit's cell and SRAM models. The results of runs r28 and r27
+netlist with the kit's cell and SRAM models. The results of runs r29 and r28
 are given in the following table.
 
 ======================================  ==================  ==================
-Figure                                  Run r28             Run r27
+Figure                                  Run r29             Run r28
 ======================================  ==================  ==================
 Worst turnaround (core cycles)          54 of at most 80    54 of at most 80
 Elastic-buffer errors                   0                   0
 Packets received                        120                 120
-Build and run                           163 s and 63 s      259 s and 84 s
+Build and run                           158 s and 69 s      163 s and 63 s
 Result                                  PASS                PASS
 ======================================  ==================  ==================
 
 11 Open Items
 =============
 
-The sign-off of run r28 ends ``SIGNOFF PASS`` with 29 checks passed, among
+The sign-off of run r29 ends ``SIGNOFF PASS`` with 29 checks passed, among
 them slack, electrical, antenna, DRC and LVS (the SRAMs as black boxes).
-Run r28 built every stage from an empty build folder in one invocation. The
-sign-off with ``--release`` on its build passed with 30 checks. The items that are
-open are listed in the following table, with the run that gives their
+Run r29 reused run r28's stages up to routing, which r28 built from an
+empty build folder, and made its ECO in a first invocation with the same
+ECO files. The sign-off with ``--release`` on its build passed with 30
+checks. The items that are open are listed in the following table, with the run that gives their
 figure. The keys of ``signoff/pending`` are given where an item stands
 there.
 
 =======================================  ====================================================  =========  =========================
 Item                                     Figure                                                Run        Key
 =======================================  ====================================================  =========  =========================
-Unit placement                           7 of 10 units more than 50 um outside their boxes     r28        ``unit-placement``
+Unit placement                           7 of 10 units more than 50 um outside their boxes     r29        ``unit-placement``
                                          (worst ``u_wseq1``, 1,511 um), 61 other logic cells
                                          in the centre gap
-core_clk tree at ss                      skew 0.643 ns and insertion 3.506 ns, against 0.6     r28        ``clock-trees``
-                                         and 3.5 ns (section 4)
-Surviving mutants                        3 (CORDIC queue, ``u_pes1.a_strong``), within the     r28
+Surviving mutants                        3 (CORDIC queue, ``u_pes1.a_strong``), within the     r29
                                          sign-off's bar
-DRC and LVS of the SRAMs                 insides and density rules not checked, SRAMs as       r28
+DRC and LVS of the SRAMs                 insides and density rules not checked, SRAMs as       r29
                                          black boxes in LVS
 Capture with ``test_mode`` high          not constrained, only shift and functional modes      none
 Scan chain order                         not a hand-off view (section 6)                       none
@@ -546,17 +551,17 @@ Sign-off configuration                   names ``build/flow/final.odb`` itself, 
                                          ``SIGNOFF_DB``
 =======================================  ====================================================  =========  =========================
 
-Every setup and hold path of run r28 passes, the worst at +0.178 ns of setup
-at ss (``res_ready`` into the result link's output registers) and +0.086 ns
+Every setup and hold path of run r29 passes, the worst at +0.177 ns of setup
+at ss (``res_ready`` into the result link's output registers) and +0.070 ns
 of hold at ff in both modes, and no pin is over its slew or capacitance
 limit at any corner. The flow's own two-corner sessions leave hold into
 axi_clk to single-corner timing, so no flow stage repairs it; the sign-off,
 one corner at a time, passes it.
 
-Against release 1.3 (run r27) the worst setup at ss moved from +0.219 ns
-to +0.178 ns, and the worst hold at ff from +0.099 ns in shift mode to
-+0.086 ns in both modes. The ECO stage of run r28 routed the nets that its
-repair changed and the clock trunk's 487 nets in 3,208 s, against 3,035 s in
-r27. The design is about 2.5 times the size first planned (specification,
+Against release 1.4 (run r28) the worst setup at ss moved from +0.178 ns
+to +0.177 ns, and the worst hold at ff from +0.086 ns to +0.070 ns in both
+modes, on a scan path into a register of the result link on one of the
+taps that took a branch. The clock ECO of run r29 routed the changed nets
+with the clock tree's non-default-rule nets, 487 nets, in 694 s. The design is about 2.5 times the size first planned (specification,
 section 7.8). It meets the sign-off's size check, which allows 1.5 times the
 locked ceiling of 76,000 cells.

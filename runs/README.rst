@@ -38,6 +38,7 @@ r25  ECO on changed nets only   sign-off        +0.216    0.000     -0.068     0
 r26  r25 with trunk rerouted    sign-off part   +0.219    0.000     +0.099     0            --   --
 r27  release 1.3, empty build   sign-off        +0.219    0.000     +0.099     0            0    885,644
 r28  mended RTL, release 1.4    sign-off        +0.178    0.000     +0.086     0            0    897,894
+r29  clock ECO, release 1.5     sign-off        +0.177    0.000     +0.070     0            0    897,894
 ===  =========================  ==============  ========  ========  =========  ===========  ===  ==========
 
 The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
@@ -53,7 +54,8 @@ The records are ``r01_first_placement.rst``, ``r02_depth8_placement.rst``,
 ``r20_clock_balance_trials.rst``, ``r21_full_signoff.rst``,
 ``r22_unit_anchor_trials.rst``, ``r23_eco_trials.rst``,
 ``r24_release_signoff.rst``, ``r25_incremental_eco.rst``,
-``r27_empty_build_signoff.rst`` and ``r28_mended_rtl_layout.rst``. The r16
+``r27_empty_build_signoff.rst``, ``r28_mended_rtl_layout.rst`` and
+``r29_clock_eco_layout.rst``. The r16
 figures are the clock-tree stage's own two-corner table, whose axi_clk hold
 at ff is distorted by the generated clock (see its record). The r04 timing
 is that of the global-route repair, and its DRC column is the detailed router's own marker count. The r05 figures
@@ -160,3 +162,11 @@ ran once from an empty build folder in a fresh clone of the mended RTL, in
 one invocation on one commit. Its record holds the hand-off, the
 lane-frequency run on its final netlist, the core_clk tree that the own
 clock check fails at ss, and the layout picture (``layout.png``).
+
+The r29 figures come from the sign-off command as for r28, with hold the
+worst of both modes (+0.070 ns at ff_n40C_1v95, the same path in both).
+Its stages up to routing are r28's files, reused by hash, its ECO repeats
+r28's ``eco.odb`` byte for byte, and its overflow column is r28's global
+router's. Its record holds the clock ECO, the hand-off, the
+lane-frequency run on its final netlist and the layout picture
+(``layout.png``).

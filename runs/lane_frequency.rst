@@ -50,8 +50,10 @@ run r18 (release 1.1, commit ``a02fb27`` for the ECO onward), with the
 register port's phase gates (review R35). The sixth row is the final netlist of run r24
 (release 1.2, commit ``00fe342``), run on a slower machine beside its
 sign-off, the seventh that of run r27 (release 1.3, commit ``aac7f22``),
-run on the same machine beside its sign-off, and the last that of run r28
-(commit ``1895103``, the mended RTL), run beside its sign-off.
+run on the same machine beside its sign-off, the eighth that of run r28
+(commit ``1895103``, the mended RTL), run beside its sign-off, and the
+last that of run r29 (release 1.5, commit ``aa51881``, after the clock
+ECO), run beside its sign-off.
 
 ===============================  ==========  ========  =================  =========  ======
 Design                           Build (s)   Run (s)   turnaround_cycles  eb_errors  Result
@@ -64,6 +66,7 @@ Final netlist of r18             155         55        54                 0     
 Final netlist of r24             322         100       54                 0          PASS
 Final netlist of r27             259         84        54                 0          PASS
 Final netlist of r28             163         63        54                 0          PASS
+Final netlist of r29             158         69        54                 0          PASS
 ===============================  ==========  ========  =================  =========  ======
 
 The bench's lines of the r11 netlist run::
